@@ -1,0 +1,116 @@
+=====================================
+saida_pdet design review
+=====================================
+
+The plan was reviewed before any design work by readers who had only the requirements and the plan, and
+again later from the requirements and the plan alone. Each reader worked concrete cases through the plan
+and reported only faults with a failing case. The findings below carry the fix that the specification now
+holds and the test or run that covers each. A run named *open* has not been made yet. Bench runs are named
+by their ``+test=`` argument.
+
+1. Findings
+===========
+
+The findings of the first review are listed in the following table.
+
+==== ======================================= ======== =========================================== ==========================
+No.  Failing case                            Severity Fix                                         Covered by
+==== ======================================= ======== =========================================== ==========================
+R1   16 banks, 8 channels of 15 um and a     serious  channels of about 10 um, core width from    floorplan script's fit
+     90 um column need 742 um against a                the row, height from 52% utilization; the   check, CI floorplan check,
+     735 um core                                       floorplan script checks the fit             sign-off macros, placement
+R2   pkt_ready or rpt_valid high when a      serious  both from flops with an asynchronous clear  bench ``resets``
+     reset falls 0.3 ns after a clk_link              outside the scan chains, cleared by a copy
+     edge: the sender counts a word that              of the reset asserted with the port
+     the same edge clears
+R3   in sustained bursts a clear waits for   serious  banks interleaved over the halves by        bench ``clears``
+     the traffic to end or corrupts a                 tag[0], a write leg per half; a clear uses
+     write-back on the shared bus                     its half's leg when the write-back goes to
+                                                      the other half; in-flight contexts are
+                                                      cleared after their write-back
+R4   an ended packet's estimate gives false  serious  the estimate-valid bit is cleared when the  bench ``channels``
+     peaks and blocks the next packet at              persistence count returns to zero
+     the same bin
+R5   a carrier offset of 37.5 bins turns     serious  each bin is rotated by the quadrant of      bench ``channels``
+     every upchirp by pi, and the leaky               conj(S) before it is integrated
+     integrator averages toward zero
+R6   the neighbour rule crossed into the     serious  the table gives each stream's length and    bench ``streams``
+     next stream and missed the wrap                  so its first tag; no comparison crosses a
+                                                      stream's end; the first bin is compared
+                                                      with the previous upchirp's last bin
+R7   holds pile up and overflow a FIFO;      serious  the burst contract, under which no hold     bench ``cut``,
+     a hold inside a burst makes a non-peak           occurs; a held bin's gap makes edge bins;   ``workload`` (holds 0),
+     bin a local maximum                              overflow counted with a stated outcome      ``errors``
+R8   a link reset lost reports already       serious  the output stage holds a whole report;      bench ``resets``
+     taken from the buffer; a core reset              a link reset discards the crossing FIFO
+     could withdraw rpt_valid                         and the output stage, keeps the buffer
+R9   combiner lanes 5 to 7 cannot meet the   serious  a bin takes ceil(8/COMBINER_LANES) cycles;  bench ``workload``
+     throughput goal                                  the goal is bins per kcycle times cycles    (FIGURE lines), goal in
+                                                      per bin                                     sign-off
+R10  the IR budget counted half the macro    serious  each macro's clock is gated by its access;  sign-off power and ir,
+     current                                          the grid is sized for Liberty power plus    open
+                                                      the requirements' figures
+R11  the read chain misses setup at SS in    serious  chain multiplexers and repeaters in LVT,    placed timing at SS
+     RVT                                              at most 100 ps a level; a midpoint
+                                                      register from the spare cycle if needed
+R12  the locked cell count is twice the      none     kept as a ceiling on gross synthesis error; the placed count is
+     planned size                                     tracked against 50,000 by the project's own figure
+==== ======================================= ======== =========================================== ==========================
+
+2. Lesser findings
+==================
+
+The lesser findings are listed in the following table.
+
+========================================================= ====================================== ==================
+Case                                                      Fix                                    Covered by
+========================================================= ====================================== ==================
+a 64-bin stream's next symbol reads its table entry       the run start takes the value that is  bench ``streams``
+before the previous floor write-back                      still being written back
+the kit's fakeram7_256x256 model ORs writes, the 64x256   own models of both macros              every bench run
+model is empty
+partners of bins ignored after the sweep stay in the      all lanes reopen together at the next  bench ``errors``
+FIFOs                                                     common burst start
+the core's copy of the link reset must not cut a report   asserted and released on clk_core      bench ``resets``
+drain mid-cycle
+port registers on gated leaves are skewed                 port registers on ungated leaves       sign-off clocks,
+                                                                                                 open
+link pins far from their registers                        a band of rows along the north edge    CI floorplan check
+                                                          of the center column
+pkt_ready 720 ps and rpt_ready 800 ps                     each handshake's reverse signal takes  sign-off sdc
+                                                          its direction's budget
+========================================================= ====================================== ==================
+
+3. Second review
+================
+
+A second reading of the plan gave the cases in the following table. Each held for the plan as written.
+
+==== ========================================= ======== ========================================== ==================
+No.  Failing case                              Severity Fix                                        Covered by
+==== ========================================= ======== ========================================== ==================
+S1   one floor per stream cannot judge a       serious  the squared metric is shifted down by the  bench ``channels``
+     metric that grows with the stored                  estimates' energy as a power of two, kept
+     estimates: an ended strong packet is               in the context; acquisition uses the
+     confirmed on noise                                 unsquared energy sum
+S2   lanes are never brought back into step,   serious  after the sweep, a mismatch or an          bench ``errors``
+     and matching tags can join different               overflow, all eight FIFOs are flushed and
+     symbols                                            all lanes reopen together at a burst start
+                                                        after eight cycles without a start
+S3   a core reset withdraws an offered report  serious  rpt_valid is cleared by the link reset     bench ``resets``
+                                                        only; the output stage finishes its report
+S4   a peak at bin 0 also gives a detection    serious  the last bin's right neighbour is the      bench ``streams``
+     at the stream's last bin                           burst's first bin
+S5   packet words are accepted while the core  serious  pkt_ready is cleared by a copy of the      bench ``resets``
+     is already in reset                                core reset asserted asynchronously with
+                                                        the port, before the next clk_link edge
+==== ========================================= ======== ========================================== ==================
+
+4. Changes after the review
+===========================
+
+The specification adds a floor stage at cycle 9 to the plan's pipeline. The context read to write-back
+takes 14 cycles against the bound of 15, one cycle more than planned, and the bank's next read still
+comes 16 cycles after the issue, so R3's and R7's cases keep their outcome. The last bin's metric of each
+stream is kept in an edge store indexed by the stream's first entry, beside the table rather than in its
+word, so that the first bin of a burst that follows without a gap finds it without a port access.

@@ -1,0 +1,163 @@
+=====================================
+saida_pdet interface
+=====================================
+
+This document gives everything that is seen at the ports of saida_pdet: the pins, the packet and report
+formats, the counters, and the outcome wherever two requests can meet on one resource or a reset meets a
+transfer. Function and arithmetic are given in the specification (document *saida_pdet preamble
+detector*), whose names are used here.
+
+1. Ports
+========
+
+The ports are listed in the following table, grouped by edge.
+
+================================ ===== ========= =========================================================
+Port                             Dir   Clock     Function
+================================ ===== ========= =========================================================
+antN_bin[19:0], N = 0..7         in    clk_core  bin of antenna N, I in [19:10], Q in [9:0]
+antN_tag[11:0]                   in    clk_core  bin tag (context index)
+antN_valid                       in    clk_core  bin valid, no backpressure
+pkt_data[63:0]                   in    clk_link  configuration packet
+pkt_valid                        in    clk_link  packet valid
+pkt_ready                        out   clk_link  packet accepted when valid and ready are high
+rpt_data[127:0]                  out   clk_link  report
+rpt_valid                        out   clk_link  report valid
+rpt_ready                        in    clk_link  report taken when valid and ready are high
+clk_core                         in              core clock, 1.1 GHz
+clk_link                         in              link clock, 625 MHz, asynchronous to clk_core
+rst_core_n                       in    async     core reset, active low
+rst_link_n                       in    async     link reset, active low
+test_mode                        in    static    0 in function, 1 in scan
+scan_en                          in    static    scan shift enable
+scan_in[7:0]                     in    (shift)   scan chain inputs, chain 7 on clk_link
+scan_out[7:0]                    out   (shift)   scan chain outputs
+================================ ===== ========= =========================================================
+
+A handshake transfers a word on a rising clk_link edge at which valid and ready are both high. rpt_valid
+stays high and rpt_data stays unchanged until the report is taken. pkt_ready may fall without a transfer.
+
+2. Packets
+==========
+
+Each packet is one 64-bit word. The opcode is pkt_data[63:60]. The following table lists the packets.
+
+====== ================ ===================================================================================
+Opcode Packet           Fields
+====== ================ ===================================================================================
+1      stream write     [59:54] entry, [53:30] floor, [29:22] t_acq, [21:14] t_trk, [13:10] p_confirm,
+                        [9:6] length k, [5] enable; the other bits are ignored
+2      clear range      [59:48] first tag, [47:36] last tag; clears every context from the first tag to
+                        the last, none if the last is below the first
+3      status request   queues a status report
+others (ignored)        accepted and discarded
+====== ================ ===================================================================================
+
+A stream write sets every field of the entry (section 3.2 of the specification) and makes the entry's edge
+store invalid. A clear writes the zero context word. Packets take effect one at a time, in the order of
+acceptance.
+
+3. Reports
+==========
+
+Each report is one 128-bit word, type in rpt_data[127:124]. Unlisted bits are zero.
+
+=============== ======== ========================================================================
+Report          Bits     Field
+=============== ======== ========================================================================
+detection       127:124  1
+                123:112  tag
+                111:88   metric M
+                87:64    floor F at the start of the bin's run
+                63:60    persistence count n' after the bin
+                59       1 if the metric was taken with a valid estimate
+                15:0     sequence number of the bin: bins issued before it since the core reset,
+                         modulo 2^16
+status          127:124  2
+                95:64    bins issued (bins combined), modulo 2^32
+                63:48    FIFO overflows
+                47:32    tag mismatches
+                31:16    hold cycles
+                15:0     dropped reports
+=============== ======== ========================================================================
+
+The counters are cleared by the core reset. The 16-bit counters stop at 65535. A status report carries the
+counters as they stand when the request takes effect. Reports leave in the order in which they entered the
+report buffer. A detection report enters the buffer one cycle after the bin's decision, a status report
+in the first cycle after its request takes effect in which no detection report enters.
+
+4. Meeting requests
+===================
+
+The outcome where requests meet on one address or resource is given in the following table.
+
+=================================================== ======================================================
+Case                                                Outcome
+=================================================== ======================================================
+clear of a context whose read-modify-write is in     the clear is written after the write-back, so the
+flight                                               context is zero afterwards; a bin issued after the
+                                                     clear sees a zero context
+clear and a bin of the same tag issued later         a bin issued after the clear has taken effect sees a
+                                                     zero context; one issued before the packet was
+                                                     accepted sees the old one; between the two, either
+stream write to an entry that a run is using         the run keeps the settings and floor it started with;
+                                                     the write takes effect after the run's write-back and
+                                                     wins over it; a run of the entry that would start
+                                                     while the write waits is held until it takes effect
+stream write and a bin of the entry issued later     a run whose first bin is issued after the write took
+                                                     effect uses the written values
+status request after other packets                   its report is queued after they have all taken effect
+two packets to the same entry or tag                 applied in order, the later one wins
+bank collision (outside the burst contract)          the aligner holds its heads one cycle, counts a hold;
+                                                     both neighbours of the held bin's gap are edge bins
+table port full (outside the burst contract)         as a bank collision
+tag mismatch among the eight heads                   counted once; all eight FIFOs are flushed and the
+                                                     lanes are blocked until the next common burst start
+bin at a full FIFO (overflow)                        counted once; the bin is discarded, all FIFOs are
+                                                     flushed and the lanes blocked as for a mismatch
+mismatch and overflow in the same cycle              both counted, one flush
+report buffer full                                   the new report is dropped and counted
+detection and status report in the same cycle        the detection report enters first
+=================================================== ======================================================
+
+5. Resets
+=========
+
+5.1 Minimum length
+------------------
+
+Each reset port must be held low for at least 8 cycles of the slower clock of the mode: 12.8 ns in ``func``
+and 80 ns in ``shift``. A shorter pulse has no defined outcome.
+
+5.2 Core reset alone
+--------------------
+
+While rst_core_n is low, and until the clear sweep after it has ended, the antenna lanes are ignored and
+pkt_ready is low. pkt_ready falls asynchronously with rst_core_n, so no packet is accepted at or after the
+first clk_link edge following the fall. Packets that were accepted before and have not taken effect are
+discarded. The report buffer, the counters, the stream table and every context are cleared. Reports in the
+crossing FIFO that have not reached the output stage are discarded. A report already in the output stage
+is kept: rpt_valid stays high and the report is sent in full. The sweep takes 256 clk_core cycles after
+the core's synchronizer releases, and the link sees pkt_ready rise within 4 clk_link cycles after it.
+After the sweep, the lanes are admitted from the next common burst start (section 1.7 of the
+specification).
+
+5.3 Link reset alone
+--------------------
+
+While rst_link_n is low, pkt_ready and rpt_valid are low. Both fall asynchronously with rst_link_n. The
+packets in the crossing FIFO and the reports in the crossing FIFO and in the output stage are discarded.
+Reports still in the report buffer are kept and are sent after the reset. Packets that had already left the
+crossing FIFO take effect. Traffic on the antenna lanes goes on, and the core keeps detecting.
+
+5.4 Both resets
+---------------
+
+Both resets together clear every state of the block. Each reset may be released in any order. The first
+access after a reset is accepted in the first cycle in which the ready signal is high.
+
+6. Throughput
+=============
+
+Under the burst contract one bin of all eight antennas is issued per clk_core cycle, so 1000 bins per 1000
+cycles over a window of back-to-back bursts, with no hold, overflow or mismatch.

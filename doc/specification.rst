@@ -1,0 +1,399 @@
+=====================================
+saida_pdet preamble detector
+=====================================
+
+saida_pdet detects chirp preambles on an eight-antenna gateway. Eight FFT engines to the south deliver the
+dechirped bins of each symbol in bursts, one bin of every antenna per cycle. The block aligns the eight
+lanes by bin tag, reads the bin's context from one of sixteen banks, combines the antennas by maximal-ratio
+combining against the stored channel estimates, compares the result with a per-stream noise floor, tests
+for a local maximum over neighbouring bins and for persistence over consecutive upchirps, and writes the
+updated context back. Confirmed detections are queued and sent north to the demodulators over the link,
+which also carries configuration packets. The block is one flat level on ASAP7 with the metal stack cut to
+M1-M7, with its core logic at 1.1 GHz.
+
+What is seen at the ports, with every outcome where requests meet on one resource, is given in the
+interface description (document *saida_pdet interface*). This document gives the function, the pipeline,
+the memories and the physical plan.
+
+1. Function
+===========
+
+1.1 Data flow
+-------------
+
+The following table lists the units in data-flow order.
+
+==================== ============================================================================
+Unit                 Function
+==================== ============================================================================
+lane_input (x8)      register at the pins, two transport stages toward the aligner
+lane_aligner         eight skew FIFOs of 16 bins, admission, tag match, issue
+context_sequencer    bank read and write scheduling, clear sweep, clears from the link
+bank_pair (x8)       two context banks with their read multiplexer, address select and clock gates
+combiner             per antenna the rounded conjugate estimate times the bin, adder tree, metric
+detector             floor, threshold, local maximum, persistence, decision
+estimate_updater     phase correction, leaky integrator, energy shift, write word
+stream_table         64x256 table of stream settings and floors, its port arbitration
+report_queue         64x256 report buffer and its drain
+link_rx, link_tx     packet receiver and decoder, report transmitter, two asynchronous FIFOs
+==================== ============================================================================
+
+1.2 Bins, tags and bursts
+-------------------------
+
+A bin carries 10-bit I in bin[19:10] and 10-bit Q in bin[9:0], both two's complement. The 12-bit tag is
+the context index. The bank is tag[3:0] and the bank address is tag[11:4].
+
+A stream is a set of 2^k consecutive contexts (k from 6 to 12) starting at a multiple of 2^k. Its
+*first tag* is the lowest and its *last tag* the highest. A burst is one whole symbol of one stream: the
+2^k bins in tag order, from the first tag to the last, one bin per cycle on every lane. Bursts may follow
+each other without a gap. The eight lanes carry the same tag sequence, each delayed by 0 to 8 cycles
+against the earliest lane. This is the *burst contract*. Inside it no bin is held, dropped or refused.
+
+The stream table holds one entry per 64 contexts, so entry ``e`` covers tags ``64e`` to ``64e+63``. The
+entry of a bin is tag[11:6]. A stream of 2^k bins occupies 2^(k-6) entries, and each entry holds its own
+floor. The stream's first tag follows from the entry's length field, because bursts start at a multiple
+of their length.
+
+1.3 Combining and the metric
+----------------------------
+
+Each context holds eight complex channel estimates ``h`` of 14-bit I and 14-bit Q, an estimate-valid
+bit, a persistence count and an energy shift (section 3.1). For each antenna ``a`` a weight ``w`` of
+8-bit I and Q is formed, and the bin ``x`` is multiplied by its conjugate:
+
+* with a valid estimate, ``w = rnd14(h)``, where ``rnd14(v) = clamp((v + 32) >>> 6, -127, 127)``
+* without one (acquisition), ``w = rnd10(x)``, where ``rnd10(v) = clamp((v + 2) >>> 2, -127, 127)``
+
+``p = conj(w) * x`` gives ``p.i = w.i*x.i + w.q*x.q`` and ``p.q = w.i*x.q - w.q*x.i``. The adder tree
+forms ``S = sum of p`` over the eight antennas (21-bit I and Q). The metric ``M`` is an unsigned 24-bit
+number:
+
+* with a valid estimate, ``M = min((S.i^2 + S.q^2) >> eshift, 2^24 - 1)``
+* in acquisition, ``M = S.i``, which is an energy sum and never negative
+
+Dividing the squared sum by the estimates' energy (as a power of two) keeps ``M`` in the unit of bin
+energy, so that a floor, a threshold and the neighbours' metrics can be compared across contexts whose
+estimates differ in power by orders of magnitude. ``>>>`` is an arithmetic shift right (toward minus
+infinity) throughout.
+
+1.4 Floor and threshold
+-----------------------
+
+The detector processes bins in *runs*. A run is a maximal sequence of issued bins, issued in consecutive
+cycles, with consecutive tags and the same entry. Under the burst contract every run is the 64 bins of one
+entry. At the first bin of a run the detector takes the entry's floor ``F`` and settings, and sets the
+accumulator ``R = F * 128``. Every bin of the run of an enabled entry then adds ``min(M, 4F) - F`` to
+``R``. At the end of the run the entry's floor becomes ``min(R >> 7, 2^24 - 1)`` and is written back. A
+bin is a *hit* if
+
+    ``16 * M > F * T``
+
+where ``F`` is the floor at the start of its run and ``T`` is the entry's 8-bit acquisition factor
+``T_acq`` or tracking factor ``T_trk``, chosen by the context's estimate-valid bit. A floor of 0 stays 0
+and makes every non-zero metric a hit, so a stream's configuration must give a floor of at least 1.
+
+Every run starts from the floor and settings that the previous run of the same entry left, and from
+every configuration write that took effect before the run's first bin was issued. This holds also when
+the next run of an entry starts in the cycle after the previous one ended (a 64-bin stream in bursts
+without a gap), in which case the table's read is replaced by the value that is still being written back.
+
+1.5 Neighbours and the local maximum
+------------------------------------
+
+The neighbours of a bin with tag ``t`` in a stream are defined as follows.
+
+* Left: if ``t`` is not the first tag, the bin issued in the previous cycle, if its tag is ``t - 1``. If
+  ``t`` is the first tag, the metric that the last bin of the stream's previous burst left in the stream's
+  edge store, if that store is valid.
+* Right: if ``t`` is not the last tag, the bin issued in the next cycle, if its tag is ``t + 1``. If ``t`` is
+  the last tag, the first bin of the same burst, if every bin from the first tag to ``t`` was issued in
+  consecutive cycles with consecutive tags.
+
+A neighbour that does not exist is left out of the test, so a bin next to a held or missing bin is treated
+as an edge bin. The edge store holds one metric and a valid bit for each possible first entry. The last bin
+of every burst writes it. A configuration write to an entry and the clear sweep make that entry's edge
+store invalid.
+
+A bin is a *peak* if it is a hit, its metric is at least the left neighbour's and greater than the right
+neighbour's. The asymmetric tie rule makes exactly one of two equal neighbours the peak. Note that the
+wrap-around neighbours make the stream a circle: a peak just below the first bin of a stream is also
+compared with the last bin, so that one tone gives one peak.
+
+1.6 Persistence, decision and the estimate update
+-------------------------------------------------
+
+Each context keeps a 4-bit persistence count ``n``. With ``P = max(P_confirm, 1)`` from the entry:
+
+* a peak sets ``n' = min(n + 1, 15)``, any other bin ``n' = max(n - 1, 0)``
+* the bin is *confirmed* if it is a peak and ``n' >= P``
+* a confirmed bin with ``n < P`` gives a detection report (one report each time a count reaches ``P``)
+
+A confirmed bin updates the estimates.
+
+* Without a valid estimate, the estimates are loaded: ``h = clamp(16 x, -8191, 8191)`` on each component,
+  and the estimate-valid bit is set.
+* With a valid estimate, each antenna's bin is first rotated by the quadrant of ``conj(S)``, which removes
+  the phase that a carrier offset adds between upchirps, and then integrated:
+  ``h' = h + ((t - h) >>> 3)`` with ``t = clamp(16 x_rot, -8191, 8191)`` on each component.
+
+The quadrant ``q`` of ``S`` and the rotation are:
+
+===================================== ===== =====================================
+Condition                             q     x_rot (I, Q)
+===================================== ===== =====================================
+abs(S.q) <= abs(S.i), S.i >= 0         0     (x.i, x.q)
+abs(S.q) > abs(S.i), S.q > 0           1     (x.q, -x.i)
+abs(S.q) <= abs(S.i), S.i < 0          2     (-x.i, -x.q)
+abs(S.q) > abs(S.i), S.q < 0           3     (-x.q, x.i)
+===================================== ===== =====================================
+
+After a load or an update the energy shift becomes ``eshift = floor(log2(E))`` with
+``E = sum over antennas of rnd14(h.i)^2 + rnd14(h.q)^2`` of the new estimates, or 0 if ``E`` is 0.
+When ``n'`` is 0 the estimate-valid bit is cleared, so every packet starts in acquisition. Estimates and
+the energy shift are then kept but not used. A bin of a disabled entry is combined and its metric serves
+as a neighbour, but it is never a hit, and neither its context nor the entry's floor changes.
+
+1.7 Alignment and issue
+-----------------------
+
+Each lane writes its admitted bins into its own FIFO of 16 bins. When all eight FIFOs hold a bin and the
+eight head tags are equal, the heads are issued together as one bin, unless the sequencer holds the issue
+for one cycle (section 2.3). A lane's bin is a *start bin* when the lane had no valid bin in the previous
+cycle or the tag is not one more (modulo 4096) than the previous one.
+
+After the clear sweep, a tag mismatch among eight heads, or a bin arriving at a full FIFO (overflow), the
+aligner flushes all eight FIFOs and blocks every lane. Once eight consecutive cycles have passed in which
+no lane presented a start bin, each lane is admitted again from its next start bin. Bins presented while
+blocked are discarded. Mismatches and overflows are counted. Under the burst contract this reopens all
+lanes at the same burst, because the lanes' starts lie within 8 cycles of each other and bursts are at
+least 64 bins long.
+
+1.8 Link side
+-------------
+
+Configuration packets arrive on the 64-bit packet input in clk_link and cross to clk_core through an
+asynchronous FIFO of 4 words. The core executes packets one at a time, in order. A status request is
+answered only after every earlier packet has taken effect, so its report marks the completion of earlier
+stream writes and clears.
+
+Reports enter the report buffer (64 reports) in clk_core, cross through an asynchronous FIFO of 4 reports
+and leave through an output stage that holds one whole report. A report that finds the buffer full is
+dropped and counted.
+
+2. Pipeline
+===========
+
+2.1 Cycle table
+---------------
+
+The pipeline at eight combiner lanes is given in the following table. A cycle is the clock edge that
+captures the stage's result, counted from the issue.
+
+===== =====================================================================================
+Cycle Stage
+===== =====================================================================================
+0     the aligner pops the matched heads, the sequencer registers bank, address and bins
+1     the bank captures the read address, the stream table captures a run's read address
+2     the read word is captured at the center
+3-4   weights rounded to 8-bit I/Q, complex multiply per antenna
+5-6   adder tree over the antennas
+7-8   magnitude squared and energy shift, metric ``M``
+9     floor accumulation, threshold product ``F * T``
+10    threshold compare (hit)
+11    local maximum with the neighbours, persistence, decision, report request
+12-13 phase correction, leaky integrator, energy shift, write word
+14    the bank captures the write
+===== =====================================================================================
+
+The read and the write of one context are captured 13 cycles apart, so a context read to write-back takes
+14 cycles with both SRAM accesses, against the bound of 15. A bank is read again at the earliest 16 cycles
+after the issue of its previous bin, so its next read never meets its write. The floor stage was added
+to the plan's pipeline at cycle 9: the threshold of a run that starts right after the previous run of the
+same entry depends on that run's last metric, and a separate stage leaves a whole cycle for the product
+``F * T`` after the forwarded floor is known. The one spare cycle is kept for the read bus.
+
+2.2 Latency of the lanes
+------------------------
+
+A bin sampled at the pins at clock edge ``a`` reaches the aligner's FIFO input at edge ``a + 3`` and is
+written at that edge. It can be issued at edge ``a + 4`` at the earliest. Start bins, blocking and the
+count of quiet cycles are judged at the FIFO input, on edges ``a + 3``.
+
+2.3 Holds
+---------
+
+The sequencer holds the issue for one cycle, and counts the hold, in two cases:
+
+* **bank collision**: the bin issued 13 cycles earlier went to the same bank, so its write would be
+  captured in the cycle of this read;
+* **table port**: the bin starts a run and two floor write-backs are waiting for the stream table's port.
+
+A floor write-back is produced 10 cycles after its run's last bin was issued and is written in the first
+cycle in which the table's port does not capture a run's read. Configuration writes take only cycles with
+no read and no waiting write-back. Inside the burst contract neither hold occurs: consecutive bins alternate
+banks and at most two runs start within any 64 cycles. A burst that breaks the contract, for example one
+cut short by an FFT engine, can cause one collision hold at the next burst.
+
+A bin that starts a run of an entry with a configuration write waiting is also held, until the write has
+taken effect. This only happens when a stream is configured while its bursts arrive.
+
+2.4 Clears
+----------
+
+Banks with even tag[0] stand in the west half of the strip and odd ones in the east half. Each half has
+its own read chain and its own write data and address legs. A clear writes a zero context word through
+its half's write leg, in a cycle in which no write-back goes to that half, its bank is not read and no
+bin with its tag is between issue and write-back. A clear of a context whose read-modify-write is in
+flight therefore lands after that write-back, so the clear wins. During sustained bursts, write-backs
+alternate between the halves, and clears proceed at up to one every other cycle.
+
+After the core reset, the sequencer writes zero to every address of the sixteen banks and of the stream
+table in one sweep of 256 cycles. The lanes are blocked and pkt_ready is low until the sweep ends.
+
+3. Memories
+===========
+
+The macros are the kit's fakeram views, each behind a wrapper. The fakeram Liberty is typical only, so it
+carries a 10% derate at every corner and every figure that rests on it is an estimate. The kit's
+simulation model of fakeram7_256x256 ORs each write into the old word and fakeram7_64x256 has none, so the
+project provides its own models of both: on a clock edge with ce_in high, a write stores wd_in at addr_in
+and leaves rd_out unchanged, and a read drives the stored word on rd_out until the next read.
+
+========================= ===== ================== ===========================================
+Macro                     Count Size (um)          Use
+========================= ===== ================== ===========================================
+fakeram7_256x256          16    33.25 x 84.0       context banks, bank = tag[3:0]
+fakeram7_64x256           1     33.25 x 46.8       stream table, clk_core
+fakeram7_64x256           1     33.25 x 46.8       report buffer, clk_core
+========================= ===== ================== ===========================================
+
+3.1 Context word
+----------------
+
+The context word holds the estimates and the state, as the following table lists. A zero word is a
+context in acquisition with a count of 0.
+
+============= ============ ====================================================
+Bits          Field        Meaning
+============= ============ ====================================================
+28a+27:28a+14 h[a].i       antenna a estimate I, a = 0..7, two's complement
+28a+13:28a    h[a].q       antenna a estimate Q
+227:224       count        persistence count n
+228           valid        estimate valid
+233:229       eshift       energy shift, 0 to 17
+255:234       (zero)       written as zero
+============= ============ ====================================================
+
+3.2 Stream table entry
+----------------------
+
+The stream table entry is listed in the following table. A configuration write sets every field.
+
+============= ============ ====================================================
+Bits          Field        Meaning
+============= ============ ====================================================
+23:0          floor        noise floor F, unsigned
+31:24         t_acq        acquisition threshold factor, units of 1/16
+39:32         t_trk        tracking threshold factor, units of 1/16
+43:40         p_confirm    upchirps to confirm, 0 acts as 1
+47:44         length       k, the stream length is 2^k; below 6 acts as 6, above 12 as 12
+48            enable       detection enabled
+255:49        (zero)       written as zero
+============= ============ ====================================================
+
+3.3 Clock gating of the macros
+------------------------------
+
+Each macro's clock passes through its own clock gate, enabled in the cycles in which the macro is read or
+written. The Liberty charges 1.35 pJ on every clock edge, about 1.5 mW per ungated macro at 1.1 GHz. In a
+burst a bank is accessed in 2 of 16 cycles.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+The clocks are listed in the following table. The two functional clocks are asynchronous.
+
+========== ========== ================== ============ ============ ===============
+Clock      Port       Function           func period  shift period Uncertainty
+========== ========== ================== ============ ============ ===============
+clk_core   clk_core   lanes, banks, core 909 ps       10 ns        30 ps setup, 10 ps hold
+clk_link   clk_link   link               1600 ps      10 ns        50 ps setup, 10 ps hold
+========== ========== ================== ============ ============ ===============
+
+In mode ``func`` scan_en and test_mode are 0. In mode ``shift`` both are 1 and each clock runs at 100 MHz
+from its own port. No scan chain crosses between the domains.
+
+4.2 Resets
+----------
+
+Each domain has an active-low reset, rst_core_n and rst_link_n. Each is asserted asynchronously and
+released through a two-stage reset synchronizer in its domain. Most registers are reset synchronously from
+the synchronizer's output, and datapath registers qualified by a valid bit are not reset. With test_mode
+at 1 the synchronizer outputs follow the reset ports.
+
+Each reset also has a copy in the other domain. The copy that clears the far side of the asynchronous FIFOs
+is asserted and released on the far domain's clock. pkt_ready and rpt_valid come from flip-flops with an
+asynchronous clear outside the scan chains, cleared by a copy that is asserted asynchronously with the
+reset port and released on clk_link. pkt_ready is cleared by either reset, rpt_valid only by the link
+reset. The consequences at the ports are given in the interface description.
+
+Each reset must be held low for at least 8 cycles of the slower clock of the mode (12.8 ns in ``func``,
+80 ns in ``shift``). That covers the far domain's three-stage path (two synchronizer stages and the
+clear) with margin for the phase between the clocks.
+
+5. Physical plan
+================
+
+5.1 Outline
+-----------
+
+The outline is a strip of about 5:1 between the FFT engines to the south and the demodulators to the
+north. Its width comes from the bank row and the center column, its height from 52% utilization of the
+synthesized cells and the macros. The sixteen banks stand in one row flush with the north core edge, eight
+west and eight east of a center column of about 90 um, in mirrored pairs (MY and R0) whose pin edges face
+one pin channel of about 10 um. The row is 16 x 33.25 um of banks, 8 x 10 um of channels, halos and the
+column, about 720 um. The band of about 60 um under the banks holds each lane's input registers under its
+pins and the transport stages toward the center.
+
+5.2 Data flow on the strip
+--------------------------
+
+Each pin channel holds its pair's read multiplexer, address select, two clock gates and the hold buffers of
+the SRAM inputs, with its own tap cells. The read bus runs from channel to channel toward the center as a
+chain of multiplexers on M6 over the banks, and the write and address legs run back the same way. Each bus
+bit stays at about the height of its macro pin. The center column holds a band of rows along the north edge
+for the link registers, then the stream table and the report buffer facing each other across the link
+logic, and below them the sequencer, the combiner, the detector and the updater.
+
+5.3 Clocks and power
+--------------------
+
+clk_core enters at the middle of the west edge and is built as a trunk along the strip with taps into the
+banks' channels and the center. The macros' gated clocks hang on the register tree. The port registers
+along the south edge are on ungated leaves and lie within 5% of the period of the mean clock arrival.
+clk_link drives the link logic in the center column only.
+
+The grid has M1 and M2 rails, M5 vertical straps that also reach the macros' M4 supply pins, M6 horizontal
+straps on at most 20% of the M6 tracks and M7 vertical straps on at most 30% of the M7 tracks. The M7 straps
+are the block's supply pins. The static drop is at most 3% of the supply on each rail.
+
+5.4 Timing budgets
+------------------
+
+The main budgets at the slow corner, with 5% OCV and the uncertainties above, are listed in the following
+table.
+
+========================================= ========================= ===================================
+Path                                      Available                 Plan
+========================================= ========================= ===================================
+antenna pin to input register             909 - 360 - 30 = 519 ps   register at the pin
+bank read to center register              909 - 30 ps less setup    240 ps SRAM, four chain levels and
+                                                                    the center select in LVT
+center register to bank write, address    909 - 30 - 55 ps          about 330 um of buffered bus
+link input to register                    1600 - 800 - 50 = 750 ps  register at the pin
+register to link output                   1600 - 720 - 50 = 830 ps  register at the pin
+========================================= ========================= ===================================
