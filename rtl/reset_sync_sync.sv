@@ -17,7 +17,22 @@ module reset_sync_sync (
     stable <= meta;
   end
 
-  // Scan bypass: the pin drives the reset net directly in test mode
-  assign rst_n_out = test_mode ? rst_n_in : stable;
+  // Scan bypass: the pin drives the reset net directly in test mode. It is
+  // built from kit cells because synthesis turns a plain multiplexer into a
+  // glitch-free one whose extra term passes the pin with test_mode low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (stable),
+    .Y  (rst_n_out)
+  );
 
 endmodule
