@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------------------
+# Makefile -- build, checks and sign-off of the detector block
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/saida_pdet.toml
+SIGNOFF_OUT    := build/signoff
+
+.DEFAULT_GOAL := place
+
+include flow/flow.mk
+
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan checks-fail signoff signoff-run handoff clean
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The function checks and the flow run side by side. The flow's last netlist
+# is proved against the RTL and the placed database is held to the
+# constraints' limits and to the floorplan's own targets.
+
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) ci-equiv ci-early ci-floorplan
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+
+ci-flow: place
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci-early
+
+ci-floorplan: place
+	python3 scripts/check_floorplan.py --def $(BLOCK_BUILD)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
+	    --chains $(BLOCK_BUILD)/scan_chains.txt
+	bash tests/cases/floorplan_faults.sh $(BLOCK_BUILD)/3_place.def $(BLOCK_BUILD)/scan_chains.txt \
+	    $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/*
