@@ -27,6 +27,8 @@ ci-function:
 
 ci-flow: place
 
+ci-equiv: equiv
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci-early
 

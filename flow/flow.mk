@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk -- reduced stack, synthesis, floorplan and placement
+# flow.mk -- reduced stack and layout stages from synthesis to GDS
 # ------------------------------------------------------------------------------
 
 DESIGN_JSON    ?= design.json
@@ -24,12 +24,17 @@ export FLOW_SDC     = $(SDC_FUNC)
 export FLOW_THREADS
 export PLATFORM_BUILD
 
-.PHONY: platform synth floorplan place flow-clean FORCE
+.PHONY: platform synth floorplan place cts route eco final gds flow-clean FORCE
 
 platform:  $(PLATFORM_BUILD)/asap7_tech_1x_201209_m7.lef
 synth:     $(BLOCK_BUILD)/1_synth.v
 floorplan: $(BLOCK_BUILD)/2_floorplan.odb
 place:     $(BLOCK_BUILD)/3_place.odb
+cts:       $(BLOCK_BUILD)/4_cts.odb
+route:     $(BLOCK_BUILD)/5_route.odb
+eco:       $(BLOCK_BUILD)/5_eco.odb
+final:     $(BLOCK_BUILD)/6_final.odb
+gds:       $(BLOCK_BUILD)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -99,7 +104,82 @@ $(BLOCK_BUILD)/3_place.odb: $(FLOW_STAMPS)/place.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call timed_stage,3_place,$(PNR_STAGE) $(BLOCK_DIR)/place.tcl)
 
+# ------------------------------------------------------------------------------
+# Clock tree, routing, ECO and final database
+# ------------------------------------------------------------------------------
+# The ECO stage repairs what the extracted routed design still misses and
+# passes the database on unchanged when nothing is left, so that the final
+# stage always reads 5_eco.
+
+STAGE_INPUTS := $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(FLOW_LIB) $(PLATFORM_FILES)
+CTS_INPUTS   := $(BLOCK_BUILD)/3_place.odb $(BLOCK_DIR)/clock.tcl $(STAGE_INPUTS)
+ROUTE_INPUTS := $(BLOCK_BUILD)/4_cts.odb $(BLOCK_DIR)/route.tcl $(STAGE_INPUTS)
+ECO_INPUTS   := $(BLOCK_BUILD)/5_route.odb $(BLOCK_BUILD)/5_route.spef $(BLOCK_DIR)/eco.tcl $(STAGE_INPUTS)
+FINAL_INPUTS := $(BLOCK_BUILD)/5_eco.odb $(BLOCK_DIR)/final.tcl $(STAGE_INPUTS)
+
+$(FLOW_STAMPS)/cts.md5: $(BLOCK_BUILD)/3_place.odb FORCE
+	$(call write_stamp,$(CTS_INPUTS))
+
+$(FLOW_STAMPS)/route.md5: $(BLOCK_BUILD)/4_cts.odb FORCE
+	$(call write_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/eco.md5: $(BLOCK_BUILD)/5_route.odb FORCE
+	$(call write_stamp,$(ECO_INPUTS))
+
+$(FLOW_STAMPS)/final.md5: $(BLOCK_BUILD)/5_eco.odb FORCE
+	$(call write_stamp,$(FINAL_INPUTS))
+
+$(BLOCK_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call timed_stage,4_cts,$(PNR_STAGE) $(BLOCK_DIR)/clock.tcl)
+
+$(BLOCK_BUILD)/5_route.odb $(BLOCK_BUILD)/5_route.spef &: $(FLOW_STAMPS)/route.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call timed_stage,5_route,$(PNR_STAGE) $(BLOCK_DIR)/route.tcl)
+
+$(BLOCK_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call timed_stage,5_eco,$(PNR_STAGE) $(BLOCK_DIR)/eco.tcl)
+
+$(BLOCK_BUILD)/6_final.odb $(BLOCK_BUILD)/6_final.def $(BLOCK_BUILD)/6_final.v &: $(FLOW_STAMPS)/final.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call timed_stage,6_final,$(PNR_STAGE) $(BLOCK_DIR)/final.tcl)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The kit's cell layouts are merged into the cell instances of the final DEF.
+# The fakerams have no layout and stay empty cells.
+
+KLAYOUT      ?= klayout
+CELL_FLAVORS := L R SL
+KIT_GDS      := $(foreach flavor,$(CELL_FLAVORS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_LEFS     := $(PLATFORM_BUILD)/asap7_tech_1x_201209_m7.lef \
+                $(foreach flavor,$(CELL_FLAVORS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+GDS_INPUTS   := $(BLOCK_BUILD)/6_final.def flow/lib/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(GDS_LEFS) $(KIT_GDS)
+
+$(FLOW_STAMPS)/gds.md5: $(BLOCK_BUILD)/6_final.def FORCE
+	$(call write_stamp,$(GDS_INPUTS))
+
+$(BLOCK_BUILD)/6_final.gds: $(FLOW_STAMPS)/gds.md5
+	@mkdir -p $(FLOW_LOGS)
+	$(call timed_stage,6_gds,$(KLAYOUT) -zz -r flow/lib/gds.py \
+	    -rd def=$(BLOCK_BUILD)/6_final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
+	    -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(KIT_GDS)" \
+	    -rd allow_empty="fakeram7_.*")
+
 flow-clean:
 	rm -rf $(BLOCK_BUILD) $(PLATFORM_BUILD)
 
 include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The open GUI draws the stage's DEF, since the layout tool draws none.
+
+picture-%: $(BLOCK_BUILD)/%.def
+	PICTURE_TECH_LEF=$(PLATFORM_BUILD)/asap7_tech_1x_201209_m7.lef PICTURE_DEF=$< \
+	PICTURE_OUT=$(BLOCK_BUILD)/$*.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/lib/picture.tcl > $(FLOW_LOGS)/picture_$*.log 2>&1

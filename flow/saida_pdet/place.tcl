@@ -37,6 +37,14 @@ estimate_parasitics -placement
 repair_design
 
 # ------------------------------------------------------------------------------
+# Setup repair before the tree
+# ------------------------------------------------------------------------------
+# The margin keeps room for the skew and the variation that the tree adds.
+
+set place_setup_margin 20
+repair_timing -setup -setup_margin $place_setup_margin
+
+# ------------------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------------------
 
@@ -47,3 +55,4 @@ check_power_grid -net VSS
 
 report_stage 3_place
 save_stage 3_place
+write_verilog $::build_dir/3_place.v
