@@ -139,8 +139,9 @@ dict set chains $link_chain [scan_serpentine $link_flops]
 # Stitching
 # ------------------------------------------------------------------------------
 # Every flop takes the previous flop's QN on SI, so the chain inverts at each
-# stage. The RTL ties scan_out low through a port buffer: the buffer is kept
-# and its input moves from the tie to the chain's last QN.
+# stage. The RTL ties scan_out low, mostly through a port buffer: the buffer
+# is kept and its input moves from the tie to the chain's last QN. A port
+# driven by a tie cell alone gets a buffer in its place.
 
 set tie_nets {}
 set chain_channel [open $chain_file w]
@@ -175,29 +176,37 @@ dict for {chain members} $chains {
     set driver ""
     foreach iterm [$output getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver $iterm
+            set driver [$iterm getInst]
         }
     }
     if {$driver eq ""} {
         error "scan stitch: scan_out\[$chain\] has no driver"
     }
-    set port_buffer [$driver getInst]
-    set buffer_inputs {}
-    foreach iterm [$port_buffer getITerms] {
+    set driver_inputs {}
+    foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend buffer_inputs $iterm
+            lappend driver_inputs $iterm
         }
     }
-    if {[llength $buffer_inputs] != 1} {
-        error "scan stitch: scan_out\[$chain\] is driven by [[$port_buffer getMaster] getName], not a buffer"
+    if {[llength $driver_inputs] == 0} {
+        set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+        $port_buffer setLocation {*}[$driver getLocation]
+        $port_buffer setPlacementStatus PLACED
+        puts "scan stitch: removed [$driver getName] ([[$driver getMaster] getName])"
+        odb::dbInst_destroy $driver
+        [$port_buffer findITerm Y] connect $output
+        set buffer_input [$port_buffer findITerm A]
+    } elseif {[llength $driver_inputs] == 1} {
+        set buffer_input [lindex $driver_inputs 0]
+    } else {
+        error "scan stitch: scan_out\[$chain\] is driven by [[$driver getMaster] getName]"
     }
-    set buffer_input [lindex $buffer_inputs 0]
     set tie_net [$buffer_input getNet]
-    $buffer_input disconnect
-    $buffer_input connect $previous
     if {$tie_net ne "NULL"} {
+        $buffer_input disconnect
         dict set tie_nets [$tie_net getName] $tie_net
     }
+    $buffer_input connect $previous
 
     puts [format "scan chain %d  %-8s %6d flops  %8.1f um between flops" $chain \
         [expr {$chain == $link_chain ? "clk_link" : "clk_core"}] $order [um $wire]]

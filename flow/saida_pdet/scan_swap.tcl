@@ -15,7 +15,7 @@ if {$scan_enable_net eq "NULL"} {
 # Flops kept out of the chains
 # ------------------------------------------------------------------------------
 # Reset synchronizers and whole level synchronizers. The handshake flops with
-# an asynchronous clear are ASYNC cells and never match the swap.
+# an asynchronous clear are DFFASRHQN cells, which the swap never takes.
 
 set unscanned_patterns {
     u_core_reset_sync.*
@@ -30,7 +30,7 @@ set unscanned_patterns {
 # ------------------------------------------------------------------------------
 # SDFH has pins that DFFHQN lacks, so each flop is rebuilt under its own name
 # on the same nets and place. SI stays on the flop's own QN until stitching,
-# which gives placement about the load that the chain adds to every QN.
+# so that placement already sees about the load that the chain adds there.
 
 set swapped  {}
 set excluded {}

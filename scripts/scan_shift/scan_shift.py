@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# scan_shift.py -- builds and runs the scan shift simulation of a netlist
+# ------------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from collections import Counter
+from pathlib import Path
+
+SCRIPT_DIR = Path(__file__).resolve().parent
+CHAINS = 8
+FLAVORS = ("L", "R", "SL")
+KIT_FILES = (
+    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+    "asap7sc7p5t_AO_RVT_TT_201020.v",
+    "asap7sc7p5t_OA_RVT_TT_201020.v",
+    "empty.v",
+)
+MACRO_MODELS = ("fakeram7_256x256.sv", "fakeram7_64x256.sv")
+
+# Clock-to-output delay of every register, in ns. The kit's models switch
+# in zero time, and a flop behind a clock gate or a tree buffer would then
+# sample its neighbour's new value.
+CLOCK_TO_OUTPUT = 0.02
+
+
+def fail(message):
+    print(f"scan shift FAILED: {message}")
+    sys.exit(1)
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Scan shift simulation of a stitched netlist")
+    parser.add_argument("--netlist", required=True, help="netlist written by write_verilog")
+    parser.add_argument("--chains", required=True, help="chain list: chain, order, instance")
+    parser.add_argument("--work", default="build/scan_shift", help="folder for models and the simulation")
+    parser.add_argument("--extra-bits", type=int, default=64, help="bits checked beyond the chain length")
+    parser.add_argument("--seed", type=int, default=1)
+    return parser.parse_args()
+
+
+# ------------------------------------------------------------------------------
+# Chain list
+# ------------------------------------------------------------------------------
+
+def read_chain_lengths(path):
+    orders = {chain: [] for chain in range(CHAINS)}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 3:
+            fail(f"{path}:{number}: expected chain, order and instance")
+        chain, order = int(fields[0]), int(fields[1])
+        if chain not in orders:
+            fail(f"{path}:{number}: chain {chain} is not one of 0 to {CHAINS - 1}")
+        orders[chain].append(order)
+    lengths = []
+    for chain in range(CHAINS):
+        if not orders[chain]:
+            fail(f"chain {chain} has no flops in {path}")
+        if sorted(orders[chain]) != list(range(1, len(orders[chain]) + 1)):
+            fail(f"chain {chain} in {path} does not count 1 to {len(orders[chain])}")
+        lengths.append(len(orders[chain]))
+    return lengths
+
+
+# ------------------------------------------------------------------------------
+# Cell models
+# ------------------------------------------------------------------------------
+# Run-time copies of the kit's RVT models, renamed for each threshold flavor
+# that the netlist uses. Primitives are written once, the clock gates come
+# from clock_gate_cell.v, and every register gets a wrapper that delays its
+# outputs.
+
+BLOCK_PATTERN = re.compile(r"^\s*(module|primitive)\s+(\w+)\b.*?^\s*end\1\b", re.S | re.M)
+PORT_PATTERN = re.compile(r"^\s*(input|output)\s+([^;]+);", re.M)
+
+
+def kit_blocks(kit_dir):
+    modules = {}
+    primitives = {}
+    for name in KIT_FILES:
+        text = (kit_dir / name).read_text()
+        for match in BLOCK_PATTERN.finditer(text):
+            kind, block_name = match.group(1), match.group(2)
+            target = modules if kind == "module" else primitives
+            target.setdefault(block_name, match.group(0))
+    return modules, primitives
+
+
+def register_wrapper(cell, body):
+    ports = []
+    outputs = []
+    for direction, names in PORT_PATTERN.findall(body):
+        for name in names.split(","):
+            ports.append((direction, name.strip()))
+            if direction == "output":
+                outputs.append(name.strip())
+    header = ", ".join(name for _, name in ports)
+    lines = [f"module {cell} ({header});"]
+    lines += [f"  {direction} {name};" for direction, name in ports]
+    lines += [f"  wire {name}_cell;" for name in outputs]
+    lines += [f"  assign #({CLOCK_TO_OUTPUT}) {name} = {name}_cell;" for name in outputs]
+    connections = ", ".join(
+        f".{name}({name}_cell)" if direction == "output" else f".{name}({name})" for direction, name in ports
+    )
+    lines.append(f"  {cell}_cell u_cell ({connections});")
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
+def write_models(netlist_text, kit_dir, work):
+    used = Counter(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", netlist_text, re.M))
+    modules, primitives = kit_blocks(kit_dir)
+    gate_model = BLOCK_PATTERN.search((SCRIPT_DIR / "clock_gate_cell.v").read_text()).group(0)
+
+    parts = ["`timescale 1ns/10ps", "`celldefine"]
+    parts += primitives.values()
+    for cell in sorted(used):
+        match = re.fullmatch(r"(\w+)_ASAP7_75t_(\w+)", cell)
+        base, flavor = match.group(1), match.group(2)
+        if flavor not in FLAVORS:
+            fail(f"cell {cell} has no model")
+        if base.startswith("ICG"):
+            parts.append(re.sub(r"ICG\w+", cell, gate_model, count=1))
+            continue
+        kit_name = f"{base}_ASAP7_75t_R"
+        if kit_name not in modules:
+            fail(f"cell {cell} has no model in the kit")
+        body = modules[kit_name].replace(kit_name, cell)
+        if base.startswith(("DFF", "SDF", "DHL", "DLL")):
+            parts.append(body.replace(f"module {cell}", f"module {cell}_cell", 1))
+            parts.append(register_wrapper(cell, body))
+        else:
+            parts.append(body)
+    parts.append("`endcelldefine")
+
+    models = work / "cells.v"
+    models.write_text("\n\n".join(parts) + "\n")
+    return models, used
+
+
+# ------------------------------------------------------------------------------
+# Build and run
+# ------------------------------------------------------------------------------
+
+def main():
+    arguments = parse_arguments()
+    netlist = Path(arguments.netlist)
+    chains = Path(arguments.chains)
+    work = Path(arguments.work)
+    kit_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog"
+
+    if not netlist.is_file():
+        fail(f"no netlist {netlist}")
+    if not chains.is_file():
+        fail(f"no chain list {chains}")
+    lengths = read_chain_lengths(chains)
+
+    netlist_text = netlist.read_text()
+    scan_cells = len(re.findall(r"^\s*SDFH\w+\s", netlist_text, re.M))
+    if scan_cells != sum(lengths):
+        fail(f"netlist has {scan_cells} scan flops, the chain list {sum(lengths)}")
+
+    work.mkdir(parents=True, exist_ok=True)
+    models, used = write_models(netlist_text, kit_dir / "stdcell", work)
+    print(f"netlist      {netlist}")
+    print(f"cell types   {len(used)}, instances {sum(used.values())}")
+    print(f"chains       {' '.join(str(length) for length in lengths)}")
+
+    parameters = [f"-Pscan_shift_tb.LENGTH_{chain}={length}" for chain, length in enumerate(lengths)]
+    parameters += [f"-Pscan_shift_tb.EXTRA_BITS={arguments.extra_bits}", f"-Pscan_shift_tb.SEED={arguments.seed}"]
+    image = work / "scan_shift.vvp"
+    compile_command = [
+        "iverilog", "-g2012", "-o", str(image), "-s", "scan_shift_tb", *parameters,
+        str(SCRIPT_DIR / "scan_shift_tb.sv"), str(netlist), str(models),
+        *[str(kit_dir / name) for name in MACRO_MODELS],
+    ]
+    compiled = subprocess.run(compile_command, capture_output=True, text=True)
+    (work / "compile.log").write_text(compiled.stdout + compiled.stderr)
+    if compiled.returncode != 0:
+        print(compiled.stderr[-3000:])
+        fail(f"compilation, see {work / 'compile.log'}")
+
+    simulation = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True)
+    (work / "simulation.log").write_text(simulation.stdout + simulation.stderr)
+    print(simulation.stdout, end="")
+    if simulation.returncode != 0 or "scan shift passed" not in simulation.stdout:
+        fail(f"see {work / 'simulation.log'}")
+
+
+if __name__ == "__main__":
+    main()
