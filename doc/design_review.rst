@@ -19,8 +19,8 @@ No.  Failing case                            Severity Fix                       
 R1   16 banks, 8 channels of 15 um and a     serious  channels of about 10 um, core width from    floorplan script's fit
      90 um column need 742 um against a                the row, height from 52% utilization; the   check, CI floorplan check,
      735 um core                                       floorplan script checks the fit             sign-off macros, placement
-R2   pkt_ready or rpt_valid high when a      serious  both from flops with an asynchronous clear  bench ``resets``
-     reset falls 0.3 ns after a clk_link              outside the scan chains, cleared by a copy
+R2   pkt_ready or rpt_valid high when a      serious  both from flops with an asynchronous clear  bench ``resets_packet``,
+     reset falls 0.3 ns after a clk_link              outside the scan chains, cleared by a copy   ``resets_report``
      edge: the sender counts a word that              of the reset asserted with the port
      the same edge clears
 R3   in sustained bursts a clear waits for   serious  banks interleaved over the halves by        bench ``clears``
@@ -28,20 +28,20 @@ R3   in sustained bursts a clear waits for   serious  banks interleaved over the
      write-back on the shared bus                     its half's leg when the write-back goes to
                                                       the other half; in-flight contexts are
                                                       cleared after their write-back
-R4   an ended packet's estimate gives false  serious  the estimate-valid bit is cleared when the  bench ``channels``
+R4   an ended packet's estimate gives false  serious  the estimate-valid bit is cleared when the  bench ``offset``
      peaks and blocks the next packet at              persistence count returns to zero
      the same bin
-R5   a carrier offset of 37.5 bins turns     serious  each bin is rotated by the quadrant of      bench ``channels``
+R5   a carrier offset of 37.5 bins turns     serious  each bin is rotated by the quadrant of      bench ``offset``
      every upchirp by pi, and the leaky               conj(S) before it is integrated
      integrator averages toward zero
-R6   the neighbour rule crossed into the     serious  the table gives each stream's length and    bench ``streams``
+R6   the neighbour rule crossed into the     serious  the table gives each stream's length and    bench ``boundary``
      next stream and missed the wrap                  so its first tag; no comparison crosses a
                                                       stream's end; the first bin is compared
                                                       with the previous upchirp's last bin
 R7   holds pile up and overflow a FIFO;      serious  the burst contract, under which no hold     bench ``cut``,
      a hold inside a burst makes a non-peak           occurs; a held bin's gap makes edge bins;   ``workload`` (holds 0),
-     bin a local maximum                              overflow counted with a stated outcome      ``errors``
-R8   a link reset lost reports already       serious  the output stage holds a whole report;      bench ``resets``
+     bin a local maximum                              overflow counted with a stated outcome      ``mismatch``
+R8   a link reset lost reports already       serious  the output stage holds a whole report;      bench ``resets_report``
      taken from the buffer; a core reset              a link reset discards the crossing FIFO
      could withdraw rpt_valid                         and the output stage, keeps the buffer
 R9   combiner lanes 5 to 7 cannot meet the   serious  a bin takes ceil(8/COMBINER_LANES) cycles;  bench ``workload``
@@ -65,13 +65,13 @@ The lesser findings are listed in the following table.
 ========================================================= ====================================== ==================
 Case                                                      Fix                                    Covered by
 ========================================================= ====================================== ==================
-a 64-bin stream's next symbol reads its table entry       the run start takes the value that is  bench ``streams``
+a 64-bin stream's next symbol reads its table entry       the run start takes the value that is  bench ``boundary``
 before the previous floor write-back                      still being written back
 the kit's fakeram7_256x256 model ORs writes, the 64x256   own models of both macros              every bench run
 model is empty
-partners of bins ignored after the sweep stay in the      all lanes reopen together at the next  bench ``errors``
+partners of bins ignored after the sweep stay in the      all lanes reopen together at the next  bench ``mismatch``
 FIFOs                                                     common burst start
-the core's copy of the link reset must not cut a report   asserted and released on clk_core      bench ``resets``
+the core's copy of the link reset must not cut a report   asserted and released on clk_core      bench ``resets_report``
 drain mid-cycle
 port registers on gated leaves are skewed                 port registers on ungated leaves       sign-off clocks,
                                                                                                  open
@@ -89,19 +89,21 @@ A second reading of the plan gave the cases in the following table. Each held fo
 ==== ========================================= ======== ========================================== ==================
 No.  Failing case                              Severity Fix                                        Covered by
 ==== ========================================= ======== ========================================== ==================
-S1   one floor per stream cannot judge a       serious  the squared metric is shifted down by the  bench ``channels``
+S1   one floor per stream cannot judge a       serious  the squared metric is shifted down by the  bench ``offset``
      metric that grows with the stored                  estimates' energy as a power of two, kept
      estimates: an ended strong packet is               in the context; acquisition uses the
      confirmed on noise                                 unsquared energy sum
-S2   lanes are never brought back into step,   serious  after the sweep, a mismatch or an          bench ``errors``
+S2   lanes are never brought back into step,   serious  after the sweep, a mismatch or an          bench ``mismatch``
      and matching tags can join different               overflow, all eight FIFOs are flushed and
      symbols                                            all lanes reopen together at a burst start
                                                         after eight cycles without a start
-S3   a core reset withdraws an offered report  serious  rpt_valid is cleared by the link reset     bench ``resets``
+S3   a core reset withdraws an offered report  serious  rpt_valid is cleared by the link reset     bench
+                                                                                                   ``resets_report``
                                                         only; the output stage finishes its report
-S4   a peak at bin 0 also gives a detection    serious  the last bin's right neighbour is the      bench ``streams``
+S4   a peak at bin 0 also gives a detection    serious  the last bin's right neighbour is the      bench ``boundary``
      at the stream's last bin                           burst's first bin
-S5   packet words are accepted while the core  serious  pkt_ready is cleared by a copy of the      bench ``resets``
+S5   packet words are accepted while the core  serious  pkt_ready is cleared by a copy of the      bench
+                                                                                                   ``resets_packet``
      is already in reset                                core reset asserted asynchronously with
                                                         the port, before the next clk_link edge
 ==== ========================================= ======== ========================================== ==================
