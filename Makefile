@@ -8,8 +8,9 @@ SIGNOFF_OUT    := build/signoff
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan checks-fail signoff signoff-run handoff clean
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan signoff signoff-run scan-check clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -41,9 +42,24 @@ ci-floorplan: place
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
+# Every stage to GDS, the whole sign-off run and the project's own checks. The
+# run's verdict and each check's result are kept, so that one failure does not
+# hide the others, and the target fails if any of them failed.
+
+signoff: gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) scan-check || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
+
+scan-check: $(BLOCK_BUILD)/6_final.v
+	python3 scripts/scan_shift/scan_shift.py --netlist $(BLOCK_BUILD)/6_final.v \
+	    --chains $(BLOCK_BUILD)/scan_chains.txt --work build/scan_shift
 
 clean:
 	rm -rf build/*
