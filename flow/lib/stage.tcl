@@ -3,13 +3,24 @@
 # ------------------------------------------------------------------------------
 # Sourced by the block's setup.tcl after platform.tcl.
 
-proc read_views {corner} {
+# With more than one corner, each corner gets its own libraries, the
+# fakeram views in all of them.
+proc read_views {{corners SS}} {
     read_lef $::tech_lef
     foreach lef [concat $::cell_lefs $::macro_lefs] {
         read_lef $lef
     }
-    foreach liberty [liberty_files $corner] {
-        read_liberty $liberty
+    if {[llength $corners] == 1} {
+        foreach liberty [liberty_files $corners] {
+            read_liberty $liberty
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach liberty [liberty_files $corner] {
+            read_liberty -corner $corner $liberty
+        }
     }
 }
 
@@ -32,8 +43,8 @@ proc set_placement_wire_rc {} {
     set_wire_rc -clock -layers {M5}
 }
 
-proc open_stage {name} {
-    read_views SS
+proc open_stage {name {corners SS}} {
+    read_views $corners
     read_db $::build_dir/$name.odb
     apply_platform_settings
 }
@@ -41,6 +52,48 @@ proc open_stage {name} {
 proc save_stage {name} {
     write_db  $::build_dir/$name.odb
     write_def $::build_dir/$name.def
+}
+
+# The functional constraints hold the test controls at 0, which leaves their
+# nets without slews. They are freed while the design is repaired and while
+# the limits are counted, so that the scan enable and test mode trees meet
+# the slew limit that sign-off checks in every mode.
+set test_controls {scan_en test_mode}
+
+proc free_test_controls {} {
+    unset_case_analysis [get_ports $::test_controls]
+}
+
+proc hold_test_controls {} {
+    set_case_analysis 0 [get_ports $::test_controls]
+}
+
+proc repair_design_with_test_controls {} {
+    free_test_controls
+    repair_design
+    hold_test_controls
+}
+
+# Each scan input reaches the first flop of its chain only in shift mode,
+# where its minimum input delay is 0 at the mean arrival of its chain's
+# clock, as for the data inputs. The functional constraints hold it at 0
+# instead, so the hold repair gets that path from here.
+proc constrain_scan_inputs {} {
+    set link_registers {}
+    foreach inst [all_registers -clock clk_link -cells] {
+        dict set link_registers [get_full_name $inst] 1
+    }
+    set ports [get_ports scan_in*]
+    unset_case_analysis $ports
+    foreach port $ports {
+        set clock clk_core
+        foreach pin [get_fanout -from $port -endpoints_only] {
+            if {[dict exists $link_registers [get_full_name [get_property $pin instance]]]} {
+                set clock clk_link
+            }
+        }
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
+    }
 }
 
 # Optional steps that other scripts of the block add, such as scan
@@ -92,4 +145,133 @@ proc report_stage {name} {
     tee -file $report -append {report_checks -path_delay max -digits 1}
     check_placement -verbose -report_file_name $::build_dir/reports/$name.placement
     tee -file $report -append {puts "placement legal"}
+}
+
+# ------------------------------------------------------------------------------
+# Closure figures after the tree
+# ------------------------------------------------------------------------------
+
+# Clock latency of each rising-edge register of a clock at one corner, midway
+# between early and late. Macros are left out.
+proc register_latencies {clock corner} {
+    set latencies {}
+    set head "($clock ^) r "
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_property $pin instance] is_macro]} continue
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        set at [string first $head $text]
+        if {$at < 0} continue
+        if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            dict set latencies [get_full_name [get_property $pin instance]] [expr {($early + $late) / 2}]
+        }
+    }
+    return $latencies
+}
+
+# Registers at the data ports: loads of the inputs and drivers of the
+# outputs, apart from clocks, resets, scan and test controls
+proc port_registers {} {
+    set control {^(clk_|rst_|scan_|test_mode)}
+    set inputs [lmap port [all_inputs] {
+        expr {[regexp $control [get_full_name $port]] ? [continue] : $port}
+    }]
+    set outputs [lmap port [all_outputs] {
+        expr {[regexp $control [get_full_name $port]] ? [continue] : $port}
+    }]
+    set registers {}
+    foreach pin [get_fanout -from $inputs -endpoints_only] {
+        dict set registers [get_full_name [get_property $pin instance]] 1
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only] {
+        if {[get_property $pin direction] eq "input"} {
+            dict set registers [get_full_name [get_property $pin instance]] 1
+        }
+    }
+    return $registers
+}
+
+# Largest distance of a port register's clock arrival from the mean arrival
+# of its clock's registers
+proc report_port_register_skew {clocks corners} {
+    set registers [port_registers]
+    foreach clock $clocks {
+        foreach corner $corners {
+            set latencies [register_latencies $clock $corner]
+            set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+            set worst 0.0
+            set worst_name ""
+            set count 0
+            dict for {name latency} $latencies {
+                if {![dict exists $registers $name]} continue
+                incr count
+                if {abs($latency - $mean) > abs($worst)} {
+                    set worst [expr {$latency - $mean}]
+                    set worst_name $name
+                }
+            }
+            puts [format "%-9s %-3s mean %6.1f ps  %4d port registers, farthest %+6.1f ps %s" \
+                $clock $corner $mean $count $worst $worst_name]
+        }
+    }
+}
+
+proc count_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        incr count
+    }
+    return $count
+}
+
+# Markers of a congestion or routing report, one for each violation
+proc count_markers {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set channel [open $path r]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Setup at the slow corner, hold at both corners, the tree and the ports, on
+# the screen and in reports/NAME.rpt. Figures also go to reports/NAME.figures,
+# with any that the stage adds.
+proc report_closure {name {stage_figures {}}} {
+    set report $::build_dir/reports/$name.rpt
+    file mkdir [file dirname $report]
+    close [open $report w]
+    tee -file $report -append report_design_area
+    tee -file $report -append report_cell_mix
+    tee -file $report -append {report_clock_skew -setup -digits 1}
+    tee -file $report -append {report_clock_skew -hold -digits 1}
+    tee -file $report -append {report_port_register_skew {clk_core clk_link} {SS FF}}
+    tee -file $report -append {report_checks -path_delay max -corner SS -group_path_count 5 -format end}
+    tee -file $report -append {report_checks -path_delay min -corner SS -group_path_count 5 -format end}
+    tee -file $report -append {report_checks -path_delay min -corner FF -group_path_count 5 -format end}
+    tee -file $report -append {report_checks -path_delay max -corner SS -digits 1 -format full_clock_expanded}
+    free_test_controls
+    tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                                + [sta::max_fanout_violation_count]}]
+    hold_test_controls
+
+    set figures [dict create \
+        setup_wns_ss     [format %.1f [sta::worst_slack -corner SS -max]] \
+        setup_tns_ss     [format %.1f [sta::total_negative_slack -corner SS -max]] \
+        hold_wns_ss      [format %.1f [sta::worst_slack -corner SS -min]] \
+        hold_wns_ff      [format %.1f [sta::worst_slack -corner FF -min]] \
+        limit_violations $limit_violations \
+        cells            [count_cells] \
+        design_area      [format %.1f [expr {[rsz::design_area] * 1e12}]]]
+    set figures [dict merge $figures $stage_figures]
+    set channel [open $::build_dir/reports/$name.figures w]
+    dict for {key value} $figures {
+        puts $channel [format "%-17s %s" $key $value]
+        puts [format "%-17s %s" $key $value]
+    }
+    close $channel
+    return $figures
 }

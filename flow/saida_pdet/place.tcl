@@ -19,6 +19,12 @@ global_connect
 # Global placement
 # ------------------------------------------------------------------------------
 
+# rpt_ready reaches the report stage's valid flop through one gate, because a
+# registered ready could not stop a report in the cycle in which it is taken.
+# A buffer at the pin stands in for the port register.
+insert_buffer -net rpt_ready -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name rpt_ready_buffer -net_name rpt_ready_buffered
+
 global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------
@@ -34,7 +40,7 @@ run_hook scan_stitch
 # repairs, so their loads are repaired here.
 
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_controls
 
 # ------------------------------------------------------------------------------
 # Setup repair before the tree
@@ -52,6 +58,34 @@ detailed_placement
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# ------------------------------------------------------------------------------
+# Legality and supplies
+# ------------------------------------------------------------------------------
+# The stage fails on an illegal cell or macro and on a supply pin that no net
+# reaches, so that continuous integration stops at the first such layout.
+
+check_placement -verbose
+set die [[ord::get_db_block] getDieArea]
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+            || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] || ![$inst isFixed]} {
+            error "macro [$inst getName] lies outside the die or is not fixed"
+        }
+    }
+    foreach term [$inst getITerms] {
+        set type [[$term getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$term getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    error "$unconnected supply pins are on no net"
+}
 
 report_stage 3_place
 save_stage 3_place

@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------------------
+# clock.tcl -- clock trees and timing repair at both corners
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 3_place {SS FF}
+read_constraints
+set_placement_wire_rc
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# clk_core enters at the west edge and crosses the whole strip, so the trunk
+# takes the largest LVT buffers. The SRAM clocks hang behind their clock gates
+# on the register tree and are balanced with it. The skew bound stops the
+# builder from spending skew on the data paths, which would move the port
+# registers away from the mean arrival.
+
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {
+    BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L  BUFx6f_ASAP7_75t_L  BUFx4_ASAP7_75t_L
+}
+set clock_max_skew 30
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# ------------------------------------------------------------------------------
+# Propagated clocks and port budgets
+# ------------------------------------------------------------------------------
+# The SDC reads the mean register arrival once the tree is built.
+
+set ::clock_tree_built 1
+read_constraints
+constrain_scan_inputs
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# The hold margin covers the change from estimated to extracted clock wires.
+# It also pads the scan paths from QN to SI, which hold both the chains in
+# shift mode and the functional hold checks at the SI pins.
+
+set cts_setup_margin 10
+set hold_margin      20
+
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+global_connect
+check_placement -verbose -report_file_name $build_dir/reports/4_cts.placement
+
+estimate_parasitics -placement
+report_closure 4_cts
+save_stage 4_cts
