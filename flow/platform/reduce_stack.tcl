@@ -7,8 +7,10 @@ set kit_dir [file normalize [lindex $argv 0]]
 set out_dir [file normalize [lindex $argv 1]]
 file mkdir $out_dir
 
-set removed_layers {M8 V7 V8 M9}
-set removed_metals {8 9}
+# V9 and Pad stand on M9 alone, with no via left to reach them from M7, so
+# they go with it. The router's checker refuses a cut layer without a via.
+set removed_layers {M8 V7 V8 M9 V9 Pad}
+set removed_metals {8 9 10}
 
 proc read_lines {path} {
     set channel [open $path r]
@@ -35,8 +37,7 @@ proc uses_removed_layer {text} {
 # ------------------------------------------------------------------------------
 # LAYER, VIA and VIARULE blocks run from a header in the first column to
 # 'END name'. A block is dropped if it is one of the removed layers or if its
-# body names one, so VIA9Pad and Pad_M9 go with M9. V9 and Pad stay, and now
-# sit above M7.
+# body names one, so VIA9Pad and Pad_M9 go with M9.
 
 set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 set kept {}
@@ -83,9 +84,8 @@ foreach name {setRC.tcl openRoad/make_tracks.tcl} {
 # Extraction rules
 # ------------------------------------------------------------------------------
 # OpenRCX numbers metals by routing level and reads the tables in order of
-# that number, so the rules are renumbered after the cut: Pad moves from
-# level 10 to level 8. Blocks of M8 and M9, and every table of another metal
-# against them, are dropped.
+# that number. Blocks of M8, M9 and Pad, and every table of another metal
+# against them, are dropped, which leaves M1 to M7 at their own levels.
 
 set level_map {}
 set next_level 1
