@@ -160,6 +160,14 @@ def check_macros(components, sizes, core, settings):
     if len(banks) != 16 or len(tables) != 2:
         fail(f"macros: found {len(banks)} banks and {len(tables)} tables, expected 16 and 2")
         return
+    boxes = [(name, c["x"], c["y"], c["x"] + sizes[c["master"]][0], c["y"] + sizes[c["master"]][1])
+             for name, c in {**banks, **tables}.items()]
+    for index, (name, x0, y0, x1, y1) in enumerate(boxes):
+        if x0 < core[0] - 1e-3 or y0 < core[1] - 1e-3 or x1 > core[2] + 1e-3 or y1 > core[3] + 1e-3:
+            fail(f"macros: {name} lies outside the core")
+        for other, u0, v0, u1, v1 in boxes[index + 1:]:
+            if x0 < u1 and u0 < x1 and y0 < v1 and v0 < y1:
+                fail(f"macros: {name} overlaps {other}")
     width, height = sizes["fakeram7_256x256"]
     row = sorted(banks.items(), key=lambda item: item[1]["x"])
     for name, bank in row:
