@@ -381,7 +381,17 @@ The grid has M1 and M2 rails, M5 vertical straps that also reach the macros' M4 
 straps on at most 20% of the M6 tracks and M7 vertical straps on at most 30% of the M7 tracks. The M7 straps
 are the block's supply pins. The static drop is at most 3% of the supply on each rail.
 
-5.4 Timing budgets
+5.4 Technology set-up
+---------------------
+
+A script of the flow builds the reduced stack from the installed kit into the build folder on every clean
+build. It removes M8, M9, V7 and V8 from the technology LEF, with every via and via rule that uses them, from
+the flow's layer lists and from the RC extraction rules. V9 and the Pad layer stand on M9 alone, so they
+are removed with it. Nothing else changes: M1 to M7, their vias and rules, the cell LEFs and GDS and the
+decks are the kit's. The sign-off configuration names the reduced LEF and the reduced extraction rules for
+each corner.
+
+5.5 Timing budgets
 ------------------
 
 The main budgets at the slow corner, with 5% OCV and the uncertainties above, are listed in the following
