@@ -114,7 +114,9 @@ table port full (outside the burst contract)         as a bank collision
 tag mismatch among the eight heads                   counted once; all eight FIFOs are flushed and the
                                                      lanes are blocked until the next common burst start
 bin at a full FIFO (overflow)                        counted once; the bin is discarded, all FIFOs are
-                                                     flushed and the lanes blocked as for a mismatch
+                                                     flushed and the lanes blocked as for a mismatch; a FIFO
+                                                     that holds 16 bins is full even when its head is issued
+                                                     at the same edge
 mismatch and overflow in the same cycle              both counted, one flush
 report buffer full                                   the new report is dropped and counted
 detection and status report in the same cycle        the detection report enters first
@@ -138,7 +140,7 @@ first clk_link edge following the fall. Packets that were accepted before and ha
 discarded. The report buffer, the counters, the stream table and every context are cleared. Reports in the
 crossing FIFO that have not reached the output stage are discarded. A report already in the output stage
 is kept: rpt_valid stays high and the report is sent in full. The sweep takes 256 clk_core cycles after
-the core's synchronizer releases, and the link sees pkt_ready rise within 4 clk_link cycles after it.
+the core's synchronizer releases, and the link sees pkt_ready rise within 5 clk_link cycles after it.
 After the sweep, the lanes are admitted from the next common burst start (section 1.7 of the
 specification).
 

@@ -163,8 +163,8 @@ for one cycle (section 2.3). A lane's bin is a *start bin* when the lane had no 
 cycle or the tag is not one more (modulo 4096) than the previous one.
 
 After the clear sweep, a tag mismatch among eight heads, or a bin arriving at a full FIFO (overflow), the
-aligner flushes all eight FIFOs and blocks every lane. Once eight consecutive cycles have passed in which
-no lane presented a start bin, each lane is admitted again from its next start bin. Bins presented while
+aligner flushes all eight FIFOs and blocks every lane. Once eight consecutive cycles, counted from the
+flush or from the end of the sweep, have passed in which no lane presented a start bin, each lane is admitted again from its next start bin. Bins presented while
 blocked are discarded. Mismatches and overflows are counted. Under the burst contract this reopens all
 lanes at the same burst, because the lanes' starts lie within 8 cycles of each other and bursts are at
 least 64 bins long.

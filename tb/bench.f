@@ -1,8 +1,10 @@
 tb/reference_model.sv
 tb/stimulus_pkg.sv
 tb/cells/icg_cell.sv
-tb/cells/inv_cell.sv
-tb/cells/ao22_cell.sv
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 tb/macros/fakeram7_256x256.sv
 tb/macros/fakeram7_64x256.sv
 rtl/async_fifo.sv

@@ -455,14 +455,16 @@ package saida_pdet_model_pkg;
 
     bit         history_valid [16];
     bit [3:0]   history_bank  [16];
-    longint     run_starts    [$];
+    longint     run_ends      [$];
+    int         floors_waiting;
+    bit         read_captured;
     bit         last_issue;
+    longint     last_cycle;
     bit [11:0]  last_tag;
 
     longint     holds;
     longint     overflows;
     longint     mismatches;
-    longint     arrivals;
 
     bit         issue_valid;
     bit [11:0]  issue_tag;
@@ -487,7 +489,9 @@ package saida_pdet_model_pkg;
       overflows = 0;
       mismatches = 0;
       last_issue = 0;
-      run_starts.delete();
+      run_ends.delete();
+      floors_waiting = 0;
+      read_captured = 0;
     endfunction
 
     function void flush();
@@ -507,12 +511,15 @@ package saida_pdet_model_pkg;
     // One clk_core edge: sample holds the lane ports as captured at this edge
     function void step(longint cycle, lane_word_t sample [ANTENNAS]);
       lane_word_t arriving [ANTENNAS];
+      int         held [ANTENNAS];
       bit         all_present;
       bit         equal;
       bit         hold;
       bit         flush_now;
       bit         overflow;
       bit         any_start;
+      bit         run_start;
+      int         produced;
       int         slot;
 
       foreach (arriving[l])
@@ -522,7 +529,17 @@ package saida_pdet_model_pkg;
       foreach (sample[l])
         pipe[0][l] = sample[l];
 
+      // Floor write-backs are produced 10 cycles after a run's last bin and wait for a cycle in which
+      // the table's port captures no run read.
+      produced = 0;
+      while (run_ends.size() > 0 && run_ends[0] + 10 <= cycle) begin
+        void'(run_ends.pop_front());
+        produced++;
+      end
+
       // Issue from the heads as they stood before this edge
+      foreach (fifo[l])
+        held[l] = fifo[l].size();
       issue_valid = 0;
       flush_now = 0;
       all_present = 1;
@@ -534,6 +551,10 @@ package saida_pdet_model_pkg;
         foreach (fifo[l])
           if (fifo[l][0].tag != fifo[0][0].tag)
             equal = 0;
+        run_start = !(last_issue && last_cycle == cycle - 1 && fifo[0][0].tag == 12'(last_tag + 1) &&
+                      fifo[0][0].tag[11:6] == last_tag[11:6]);
+        if (equal && run_start && floors_waiting + produced >= 2)
+          faults.push_back($sformatf("two floor write-backs wait at the run start at cycle %0d", cycle));
         if (!equal) begin
           mismatches++;
           flush_now = 1;
@@ -556,20 +577,27 @@ package saida_pdet_model_pkg;
       history_valid[slot] = issue_valid;
       history_bank[slot] = issue_tag[3:0];
 
-      // Run starts close together could hold the issue for the table port
+      // Runs that ended, and the table's port
+      floors_waiting += produced;
+      if (!read_captured && floors_waiting > 0)
+        floors_waiting--;
+      read_captured = 0;
       if (issue_valid) begin
-        if (!(last_issue && issue_tag == 12'(last_tag + 1) && issue_tag[11:6] == last_tag[11:6])) begin
-          run_starts.push_back(cycle);
-          while (run_starts.size() > 0 && run_starts[0] < cycle - 24)
-            void'(run_starts.pop_front());
-          if (run_starts.size() >= 3)
-            faults.push_back($sformatf("three runs start within 24 cycles at cycle %0d", cycle));
+        if (!(last_issue && last_cycle == cycle - 1 && issue_tag == 12'(last_tag + 1) &&
+              issue_tag[11:6] == last_tag[11:6])) begin
+          if (last_issue && last_cycle == cycle - 1)
+            run_ends.push_back(last_cycle);
+          read_captured = 1;
         end
+        last_issue = 1;
+        last_cycle = cycle;
         last_tag = issue_tag;
+      end else if (last_issue && last_cycle == cycle - 1) begin
+        run_ends.push_back(last_cycle);
       end
-      last_issue = issue_valid;
 
-      // Admission and writes at the FIFO inputs
+      // Admission and writes at the FIFO inputs. A FIFO that holds 16 bins before the edge is full,
+      // even when its head leaves at the same edge.
       foreach (blocked[l])
         if (blocked[l] && quiet >= QUIET_CYCLES)
           armed[l] = 1;
@@ -578,7 +606,6 @@ package saida_pdet_model_pkg;
       foreach (arriving[l]) begin
         if (arriving[l].valid) begin
           bit start = !prev_valid[l] || arriving[l].tag != 12'(prev_tag[l] + 1);
-          arrivals++;
           if (start)
             any_start = 1;
           if (enabled) begin
@@ -588,7 +615,7 @@ package saida_pdet_model_pkg;
                 armed[l] = 0;
                 fifo[l].push_back(arriving[l]);
               end
-            end else if (fifo[l].size() >= FIFO_DEPTH) begin
+            end else if (held[l] >= FIFO_DEPTH) begin
               overflow = 1;
             end else begin
               fifo[l].push_back(arriving[l]);

@@ -313,8 +313,8 @@ module saida_pdet_tb;
     lane_delay[random.range(0, 7)] = 0;
   endfunction
 
-  // One symbol of a stream, of count bins from its first tag, starting at cycle start
-  function automatic longint schedule_burst(int index, longint start, int count = -1);
+  // One symbol of a stream, of count bins from its first tag plus skip, starting at cycle start
+  function automatic longint schedule_burst(int index, longint start, int count = -1, int skip = 0);
     bit [159:0] samples [];
     tone_t      tones [$];
     int         twins [$];
@@ -335,7 +335,7 @@ module saida_pdet_tb;
                    lane_free[l] - lane_delay[l] - extra_delay[l] : earliest;
     start = earliest;
 
-    for (int j = 0; j < count; j++) begin
+    for (int j = skip; j < skip + count; j++) begin
       bit [11:0] tag = 12'(stream_first[index] + j);
       if (zero_first >= 0 && tag >= zero_first && tag <= zero_last)
         samples[j] = '0;
@@ -343,7 +343,7 @@ module saida_pdet_tb;
         bit [11:0] lane_tag = tag + 12'(tag_offset[l]);
         if (l == glitch_lane && j == glitch_index)
           lane_tag = lane_tag + 12'd5;
-        schedule_lane(l, start + lane_delay[l] + extra_delay[l] + j, lane_tag, samples[j][20 * l +: 20]);
+        schedule_lane(l, start + lane_delay[l] + extra_delay[l] + j - skip, lane_tag, samples[j][20 * l +: 20]);
       end
     end
     return start;
@@ -399,6 +399,8 @@ module saida_pdet_tb;
 
   typedef struct {
     int     kind;
+    longint index;
+    bit     busy;
     int     entry;
     entry_t value;
     int     first;
@@ -430,9 +432,10 @@ module saida_pdet_tb;
     p.kind = 1;
     p.entry = entry;
     p.value = '{floor & 64'hFF_FFFF, t_acq & 255, t_trk & 255, p_confirm & 15, length & 15, enable};
-    model.detector.entry_busy[entry] = !during_run;
+    p.busy = !during_run;
+    model.detector.entry_busy[entry] = p.busy;
+    send_packet(stream_write_word(entry, floor, t_acq, t_trk, p_confirm, length, enable), p.index);
     pending.push_back(p);
-    send(stream_write_word(entry, floor, t_acq, t_trk, p_confirm, length, enable));
   endtask
 
   task automatic configure_stream(int index, longint floor = 600, int t_acq = 64, int t_trk = 64,
@@ -448,15 +451,14 @@ module saida_pdet_tb;
     p.last = last;
     for (int t = first; t <= last; t++)
       model.detector.clear_busy[t] = 1;
+    send_packet(clear_word(first, last), p.index);
     pending.push_back(p);
-    send(clear_word(first, last));
   endtask
 
   // A status request and its report: every earlier packet has then taken effect
   task automatic sync(int timeout_cycles = 20000);
     longint index;
     longint start = core_cycle;
-    int     count = pending.size();
     send_packet(status_word(), index);
     while (status_done < index) begin
       @(negedge clk_core);
@@ -465,7 +467,7 @@ module saida_pdet_tb;
         return;
       end
     end
-    repeat (count) begin
+    while (pending.size() > 0 && pending[0].index < index) begin
       pending_t p = pending.pop_front();
       if (p.kind == 1)
         model.detector.stream_write(p.entry, p.value);
@@ -473,6 +475,21 @@ module saida_pdet_tb;
         model.detector.clear_range(p.first, p.last);
     end
   endtask
+
+  // Packets accepted before a core reset are lost with it, later ones still take effect
+  function automatic void forget_accepted();
+    pending_t kept [$];
+    foreach (pending[i])
+      if (pending[i].index >= packets_taken) begin
+        kept.push_back(pending[i]);
+        if (pending[i].kind == 1)
+          model.detector.entry_busy[pending[i].entry] = pending[i].busy;
+        else
+          for (int t = pending[i].first; t <= pending[i].last; t++)
+            model.detector.clear_busy[t] = 1;
+      end
+    pending = kept;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Link monitor and report checks
@@ -651,7 +668,7 @@ module saida_pdet_tb;
     foreach (status_requests[i])
       status_requests[i].optional = 1;
     drop_count = 0;
-    pending.delete();
+    forget_accepted();
     #0.01;
     if (judging && pkt_ready !== 1'b0)
       fail("pkt_ready did not fall with rst_core_n");
@@ -830,12 +847,14 @@ module saida_pdet_tb;
   task automatic test_skew();
     int order [$] = '{0, 1, 2, 3, 2, 0};
     start_up();
-    define_stream(0, 12'h000, 6);
-    define_stream(1, 12'h040, 6);
-    define_stream(2, 12'h080, 7);
-    define_stream(3, 12'h100, 8);
+    define_stream(0, 12'hC80, 6);
+    define_stream(1, 12'hCC0, 6);
+    define_stream(2, 12'hD00, 7);
+    define_stream(3, 12'hE00, 8);
     for (int s = 0; s < 4; s++)
       configure_stream(s, 600, 64, 40, 3);
+    add_packet(0, 2, 6, 0, 63.0, 330.0);
+    add_packet(2, 3, 6, 0, 127.0, 330.0);
     sync();
     for (int s = 0; s < 4; s++) begin
       plan_packets(s, 40);
@@ -873,14 +892,17 @@ module saida_pdet_tb;
   task automatic test_mismatch();
     int order [$] = '{0, 1};
     start_up();
-    define_stream(0, 12'h000, 6);
-    define_stream(1, 12'h080, 7);
+    define_stream(0, 12'h440, 6);
+    define_stream(1, 12'h480, 7);
     configure_stream(0, 600, 64, 90, 2);
     configure_stream(1, 600, 64, 90, 2);
     sync();
     random_delays(4);
-    plan_packets(0, 60, 6, 4);
-    plan_packets(1, 60, 6, 4);
+    for (int s = 0; s < 2; s++) begin
+      plan_packets(s, 60, 6, 4);
+      plan_packets(s, 60, 6, 4);
+      plan_packets(s, 60, 4, 2);
+    end
     traffic(order, core_cycle + 1500);
 
     // One lane carries another entry's tags
@@ -902,6 +924,12 @@ module saida_pdet_tb;
     // The late lane on the other side
     extra_delay[0] = 40;
     event_burst(1, 80);
+    traffic(order, core_cycle + 600);
+
+    // 14 cycles late fills the other FIFOs to 15 bins, which a FIFO of 16 holds
+    random_delays(0);
+    extra_delay[3] = 14;
+    event_burst(0, 30);
     traffic(order, core_cycle + 1500);
     drain();
     $display("counters: overflows %0d mismatches %0d holds %0d", model.aligner.overflows,
@@ -986,11 +1014,11 @@ module saida_pdet_tb;
   // Bursts cut short and the collision hold
   // ---------------------------------------------------------------------------
 
-  task automatic cut_burst(int index, int count, int gap_after = 0);
+  task automatic cut_burst(int index, int count, int gap_after = 0, int skip = 0);
     if (cursor < core_cycle + 24)
       cursor = core_cycle + 24;
     wait_until(cursor - 20);
-    cursor = schedule_burst(index, cursor, count);
+    cursor = schedule_burst(index, cursor, count, skip);
     cursor += count + gap_after;
   endtask
 
@@ -1012,24 +1040,26 @@ module saida_pdet_tb;
     add_packet(2, 1, 30, 0, 28.0, 140.0, PI);
     add_packet(3, 1, 30, 0, 44.0, 110.0);
     add_packet(3, 1, 30, 0, 200.0, 90.0, 0.3);
-    traffic(order, core_cycle + 3000);
+    for (int s = 0; s < 4; s++)
+      plan_packets(s, 40, 5, 3);
+    traffic(order, core_cycle + 3000, 1, 3);
 
     // 13 bins then another stream: one collision at its first bin
     repeat (3) begin
       cut_burst(0, 13);
       cut_burst(1, 64);
-      traffic(order, core_cycle + 600);
+      traffic(order, core_cycle + 600, 1, 3);
     end
 
     // The same stream after 29 bins
     cut_burst(3, 29);
     cut_burst(3, 256);
-    traffic(order, core_cycle + 600);
+    traffic(order, core_cycle + 600, 1, 3);
 
     // 20 bins: no collision
     cut_burst(2, 20);
     cut_burst(0, 64);
-    traffic(order, core_cycle + 600);
+    traffic(order, core_cycle + 600, 1, 3);
 
     // 45 and 61 bins, and a cut in the second entry of a stream
     cut_burst(0, 45);
@@ -1040,12 +1070,37 @@ module saida_pdet_tb;
     cut_burst(0, 64);
     cut_burst(3, 93);
     cut_burst(3, 256);
-    traffic(order, core_cycle + 1500);
+    traffic(order, core_cycle + 1500, 1, 3);
+    // A burst that starts late: the collision falls inside the next burst and splits its run
+    cut_burst(0, 10, 0, 3);
+    cut_burst(1, 64);
+    traffic(order, core_cycle + 600, 1, 3);
+    cut_burst(3, 26, 0, 3);
+    cut_burst(3, 256);
+    traffic(order, core_cycle + 600, 1, 3);
+    cut_burst(2, 38, 0, 7);
+    cut_burst(0, 64);
+    traffic(order, core_cycle + 600, 1, 3);
+
+    // Without its first bin a burst's last bin has no right neighbour
+    stream_write(1, 600, 64, 80, 1, 6, 1);
+    sync();
+    add_packet(1, 0, 1, 0, 0.0, 300.0);
+    add_packet(1, 1, 1, 0, 63.0, 100.0);
+    add_packet(1, 2, 1, 0, 0.0, 300.0);
+    add_packet(1, 3, 1, 0, 63.0, 90.0);
+    cut_burst(1, 64, 40);
+    cut_burst(1, 62, 40, 2);
+    cut_burst(1, 64, 40);
+    cut_burst(1, 63, 40, 1);
+    traffic(order, core_cycle + 600, 1, 3);
+
+    // Holds pile up in the FIFOs unless the bursts leave gaps
     repeat (4) begin
       int index = random.range(0, 3);
       int count = random.range(16, 63);
       cut_burst(index, count, random.range(0, 2));
-      traffic(order, core_cycle + 500);
+      traffic(order, core_cycle + 500, 1, 3);
     end
     drain();
     $display("counters: holds %0d overflows %0d mismatches %0d", model.aligner.holds, model.aligner.overflows,
@@ -1288,18 +1343,17 @@ module saida_pdet_tb;
     wait_lanes_idle();
     stream_write(0, 600, 64, 64, 1, 6, 1);
     sync();
-    tone_bursts(0, 5, 3);
-    for (int b = 0; b < 5; b++) begin
+    tone_bursts(0, 12, 3);
+    for (int b = 0; b < 12; b++) begin
       if (cursor < core_cycle + 24)
         cursor = core_cycle + 24;
       wait_until(cursor - 20);
       cursor = schedule_burst(0, cursor);
-      wait_until(cursor + 24);
-      if (b == 1)
-        stream_write(0, 2500, 40, 64, 1, 6, 1, 1);
-      if (b == 3)
-        stream_write(0, 300, 90, 64, 1, 6, 1, 1);
-      wait_until(cursor + 64 + 40);
+      if (b % 2 == 1) begin
+        wait_until(cursor + 20 + 8 * (b / 2));
+        stream_write(0, (b % 4 == 1) ? 2500 : 300, (b % 4 == 1) ? 40 : 90, 64, 1, 6, 1, 1);
+      end
+      wait_until(cursor + 64 + 60);
       sync();
       cursor = core_cycle + 30;
     end
@@ -1333,6 +1387,7 @@ module saida_pdet_tb;
     bit  skew;
     real noise;
     start_up();
+    first = 256 * random.range(0, 8);
     for (int s = 0; s < count; s++) begin
       bits = random.range(6, 8);
       first = ((first + (1 << bits) - 1) / (1 << bits)) * (1 << bits);
@@ -1397,6 +1452,7 @@ module saida_pdet_tb;
     start_up(12.8, 1);
     define_stream(0, 12'h000, 6);
     define_stream(1, 12'h040, 6);
+    define_stream(2, 12'h500, 6);
     for (int kind = 0; kind < 3; kind++)
       for (int step = 0; step < 8; step++) begin
         bit core = (kind != 1);
@@ -1415,9 +1471,19 @@ module saida_pdet_tb;
           @(posedge clk_link);
         #(0.2 + 0.4 * step);
         send(status_word());
+        if (core)
+          stream_write(20, 300 + 50 * step, 64, 64, 1, 6, 1);
         pulse_resets(core, link);
         wait_background();
         after_reset(core);
+
+        // Entry 20 is enabled only if its write was accepted after the core reset
+        if (core) begin
+          int order_late [$] = '{2};
+          add_packet(2, 0, 2, 0, real'(10 + step), 200.0);
+          traffic(order_late, core_cycle + 150);
+          wait_lanes_idle();
+        end
       end
 
     // Traffic on the lanes straight through a core reset and the sweep
