@@ -112,7 +112,8 @@ $(BLOCK_BUILD)/3_place.odb: $(FLOW_STAMPS)/place.md5
 # stage always reads 5_eco.
 
 STAGE_INPUTS := $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(FLOW_LIB) $(PLATFORM_FILES)
-CTS_INPUTS   := $(BLOCK_BUILD)/3_place.odb $(BLOCK_DIR)/clock.tcl $(STAGE_INPUTS)
+CTS_INPUTS   := $(BLOCK_BUILD)/3_place.odb $(BLOCK_DIR)/clock.tcl $(wildcard $(BLOCK_DIR)/scan_reorder.tcl) \
+                $(STAGE_INPUTS)
 ROUTE_INPUTS := $(BLOCK_BUILD)/4_cts.odb $(BLOCK_DIR)/route.tcl $(STAGE_INPUTS)
 ECO_INPUTS   := $(BLOCK_BUILD)/5_route.odb $(BLOCK_BUILD)/5_route.spef $(BLOCK_DIR)/eco.tcl $(STAGE_INPUTS)
 FINAL_INPUTS := $(BLOCK_BUILD)/5_eco.odb $(BLOCK_DIR)/final.tcl $(STAGE_INPUTS)

@@ -28,6 +28,12 @@ set clock_max_skew 30
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+run_hook scan_reorder
+
+# ------------------------------------------------------------------------------
 # Propagated clocks and port budgets
 # ------------------------------------------------------------------------------
 # The SDC reads the mean register arrival once the tree is built.
@@ -40,12 +46,13 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# The hold margin covers the change from estimated to extracted clock wires.
-# It also pads the scan paths from QN to SI, which hold both the chains in
-# shift mode and the functional hold checks at the SI pins.
+# The hold margin covers the change from estimated to extracted clock wires,
+# and routing repairs hold again on its global routes. Sign-off reads hold a
+# few ps better than the flow. Since the chains follow the leaves, most scan
+# paths from QN to SI meet it without padding.
 
 set cts_setup_margin 10
-set hold_margin      20
+set hold_margin      10
 
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin

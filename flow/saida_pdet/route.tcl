@@ -31,9 +31,11 @@ puts [format "global route: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at 
 # Repair on global routes
 # ------------------------------------------------------------------------------
 # Only the nets that the repair and the legalization touch are routed again.
+# The hold margin is the tree stage's, since sign-off reads hold a few ps better
+# than the global routes, and a wider one padded about 3,000 more D pins.
 
 set route_setup_margin 5
-set hold_margin        20
+set hold_margin        10
 
 global_route -start_incremental
 repair_design_with_test_controls
