@@ -22,8 +22,10 @@ global_connect
 # rpt_ready reaches the report stage's valid flop through one gate, because a
 # registered ready could not stop a report in the cycle in which it is taken.
 # A buffer at the pin stands in for the port register.
+# Timing repair removes buffers it finds no use for, so this one is kept.
 insert_buffer -net rpt_ready -buffer_cell BUFx2_ASAP7_75t_R \
     -buffer_name rpt_ready_buffer -net_name rpt_ready_buffered
+set_dont_touch [get_cells rpt_ready_buffer*]
 
 global_placement -timing_driven -density $place_density
 
