@@ -98,6 +98,15 @@ stage  = "layout"
 reason = "the scan flops and the eight chains are added by the layout flow after synthesis"
 
 # ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pkt_data[0]", "pkt_data[1]", "pkt_data[2]", "pkt_data[3]", "pkt_data[4]"]
+reason = "bits 4:0 of a packet are reserved in every opcode and ignored, so their port register is removed"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
