@@ -24,7 +24,7 @@ ci:
 	$(MAKE) ci-equiv ci-early ci-floorplan
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
 ci-flow: place
 
