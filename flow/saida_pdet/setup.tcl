@@ -16,12 +16,14 @@ source $block_dir/../lib/stage.tcl
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core width follows from the bank row and the height from the
-# utilization. At RTL freeze both are written here and then stay fixed.
+# The core width follows from the bank row and the height from 52%
+# utilization of the synthesized cells and the macros. Both were fixed here at
+# RTL freeze from the floorplan of that netlist (7,742 um2 of cells and
+# 47,800 um2 of macros on 708.048 x 151.20 um, 51.9%).
 
 set utilization    0.52
-set core_width     ""
-set core_height    ""
+set core_width     708.048
+set core_height    151.20
 set core_margin    2.16
 
 # ------------------------------------------------------------------------------
