@@ -20,7 +20,7 @@ saida_pdet_SS.lib   timing view at SS, written in a session of its own
 saida_pdet_FF.lib   timing view at FF, written in a session of its own
 saida_pdet_TT.lib   timing view at TT, written in a session of its own
 saida_pdet.v        final netlist with scan stitched
-saida_pdet_*.spef   extracted parasitics per corner
+saida_pdet.spef     extracted parasitics, one set of rules for every corner
 saida_pdet_*.sdc    constraints per mode (func, shift)
 =================== =========================================================================
 

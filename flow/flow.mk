@@ -178,9 +178,72 @@ include tools/tools.mk
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-# The open GUI draws the stage's DEF, since the layout tool draws none.
+# The open GUI draws the stage's DEF, since the layout tool draws none. The
+# routed block is drawn from its GDS by KLayout, with the macro outlines from
+# their LEFs.
+
+PICTURE_WIDTH := 1600
+PICTURE_LEFS  := $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+
+.PHONY: picture
+
+picture: $(BLOCK_BUILD)/6_final.png
+
+$(BLOCK_BUILD)/6_final.png: $(BLOCK_BUILD)/6_final.gds flow/lib/picture.py
+	@mkdir -p $(FLOW_LOGS)
+	$(KLAYOUT) -zz -r flow/lib/picture.py -rd gds=$< -rd out=$@ -rd width=$(PICTURE_WIDTH) \
+	    -rd lefs="$(PICTURE_LEFS)" > $(FLOW_LOGS)/picture_6_final.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/picture_6_final.log; exit 1; }
+	@tail -n 1 $(FLOW_LOGS)/picture_6_final.log
 
 picture-%: $(BLOCK_BUILD)/%.def
 	PICTURE_TECH_LEF=$(PLATFORM_BUILD)/asap7_tech_1x_201209_m7.lef PICTURE_DEF=$< \
 	PICTURE_OUT=$(BLOCK_BUILD)/$*.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/lib/picture.tcl > $(FLOW_LOGS)/picture_$*.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, from the
+# functional constraints without the input driving cells. The extraction
+# rules hold one model, so one SPEF serves every corner.
+
+HANDOFF_BUILD   ?= build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC     := $(HANDOFF_BUILD)/run/$(DESIGN_TOP)_views.sdc
+HANDOFF_INPUTS  := $(BLOCK_BUILD)/6_final.odb $(BLOCK_DIR)/handoff.tcl $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_BUILD)/$(DESIGN_TOP),.gds .lef .spef .v _func.sdc _shift.sdc) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_STAGE    = HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_VIEW=$(1) $(PNR_STAGE) $(BLOCK_DIR)/handoff.tcl
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "hand-off views in $(HANDOFF_BUILD):"
+	@cd $(HANDOFF_BUILD) && ls -l $(notdir $(HANDOFF_VIEWS))
+
+$(HANDOFF_BUILD)/%: FLOW_LOGS := $(HANDOFF_BUILD)/logs
+
+$(HANDOFF_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(HANDOFF_BUILD)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/$(DESIGN_TOP).spef &: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	$(call timed_stage,handoff_abstract,$(call HANDOFF_STAGE,abstract))
+
+$(HANDOFF_BUILD)/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_SDC)
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	$(call timed_stage,handoff_$*,FLOW_SDC=$(HANDOFF_SDC) $(call HANDOFF_STAGE,$*))
+
+$(HANDOFF_BUILD)/$(DESIGN_TOP).gds: $(BLOCK_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_BUILD)/$(DESIGN_TOP).v: $(BLOCK_BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_BUILD)/$(DESIGN_TOP)_%.sdc: constraints/$(DESIGN_TOP)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
