@@ -62,6 +62,7 @@ module saida_pdet_tb;
   logic         rpt_ready  = 1'b0;
   logic         rst_core_n = 1'b0;
   logic         rst_link_n = 1'b0;
+  logic         test_mode  = 1'b0;
   logic [7:0]   scan_out;
 
   initial
@@ -106,7 +107,7 @@ module saida_pdet_tb;
     .clk_link   (clk_link),
     .rst_core_n (rst_core_n),
     .rst_link_n (rst_link_n),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (8'h00),
     .scan_out   (scan_out)
@@ -253,6 +254,7 @@ module saida_pdet_tb;
   int      zero_first    = -1;
   int      zero_last     = -1;
   longint  cursor        = 0;
+  bit [159:0] forced_bins [int];
 
   function automatic void define_stream(int index, int first, int bits, real noise = 12.0);
     stream_first[index] = first;
@@ -339,6 +341,8 @@ module saida_pdet_tb;
       bit [11:0] tag = 12'(stream_first[index] + j);
       if (zero_first >= 0 && tag >= zero_first && tag <= zero_last)
         samples[j] = '0;
+      if (forced_bins.exists(j))
+        samples[j] = forced_bins[j];
       for (int l = 0; l < 8; l++) begin
         bit [11:0] lane_tag = tag + 12'(tag_offset[l]);
         if (l == glitch_lane && j == glitch_index)
@@ -682,7 +686,7 @@ module saida_pdet_tb;
   always @(negedge rst_link_n) begin
     link_fall_time = $realtime;
     foreach (expected[i])
-      if (expected[i].kind == REQUIRED)
+      if (expected[i].kind == REQUIRED && !(test_mode && expected[i].cycle + 1 >= core_cycle))
         expected[i].kind = LOSSY;
     lossy_budget = 6;
     lossy_lost = 0;
@@ -691,7 +695,7 @@ module saida_pdet_tb;
     link_reset_hit = 1;
     #0.01;
     if (judging && (pkt_ready !== 1'b0 || rpt_valid !== 1'b0))
-      fail("pkt_ready or rpt_valid did not fall with rst_link_n");
+      fail($sformatf("pkt_ready %0b or rpt_valid %0b did not fall with rst_link_n", pkt_ready, rpt_valid));
   end
 
   // The sweep takes 256 cycles after the synchronizer, and the link sees pkt_ready within 4 of its cycles.
@@ -870,6 +874,11 @@ module saida_pdet_tb;
     end
     drain();
     check_quiet_counters();
+
+    // Edge store of entry 50
+    edge_store_check(0);
+    drain();
+    check_quiet_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -887,6 +896,37 @@ module saida_pdet_tb;
       extra_delay[l] = 0;
     end
     glitch_lane = -1;
+    forced_bins.delete();
+  endtask
+
+  // The same real I on every antenna, so that the acquisition metric is 8 * rnd10(value) * value
+  function automatic bit [159:0] flat_bin(int value);
+    bit [159:0] samples = '0;
+    for (int a = 0; a < 8; a++)
+      samples[20 * a + 10 +: 10] = 10'(value);
+    return samples;
+  endfunction
+
+  // First bin against the edge store, read after a gap so that the store itself is used. The stored
+  // metric is below the first bin's in one burst and above it in the other, and the larger one has
+  // bit 18 set.
+  task automatic edge_store_check(int index);
+    int first = stream_first[index];
+    wait_lanes_idle();
+    define_stream(index, first, stream_bits[index], stream_noise[index]);
+    configure_stream(index, 600, 64, 64, 1);
+    clear_range(first, first + 63);
+    sync();
+    event_burst(index, 20);
+    forced_bins[0] = flat_bin(150);
+    forced_bins[63] = flat_bin(400);
+    event_burst(index, 20);
+    wait_lanes_idle();
+    clear_range(first, first + 63);
+    sync();
+    forced_bins[0] = flat_bin(200);
+    event_burst(index, 20);
+    wait_lanes_idle();
   endtask
 
   task automatic test_mismatch();
@@ -931,6 +971,10 @@ module saida_pdet_tb;
     extra_delay[3] = 14;
     event_burst(0, 30);
     traffic(order, core_cycle + 1500);
+    drain();
+
+    // Edge store of entry 17
+    edge_store_check(0);
     drain();
     $display("counters: overflows %0d mismatches %0d holds %0d", model.aligner.overflows,
              model.aligner.mismatches, model.aligner.holds);
@@ -1022,6 +1066,24 @@ module saida_pdet_tb;
     cursor += count + gap_after;
   endtask
 
+  // Zero bins of one disabled entry, one every other cycle, whose banks repeat every seven bins. From
+  // the eighth bin on, each head meets the bank of the bin issued 13 cycles before it and is held once,
+  // so every second cycle is a hold.
+  task automatic hold_storm(bit [11:0] base_tag, int holds);
+    longint start;
+    wait_lanes_idle();
+    start = core_cycle + 30;
+    for (int m = 0; m < holds + 7; m++) begin
+      longint    cycle = start + 2 * m - ((m < 7) ? 0 : 1);
+      bit [11:0] tag = base_tag + 12'(16 * ((m / 7) % 4) + m % 7);
+      if (m % 256 == 0)
+        wait_until(cycle - 200);
+      for (int l = 0; l < 8; l++)
+        schedule_lane(l, cycle, tag, '0);
+    end
+    wait_lanes_idle();
+  endtask
+
   task automatic test_cut();
     int order [$] = '{0, 1, 2, 3};
     start_up();
@@ -1103,6 +1165,10 @@ module saida_pdet_tb;
       traffic(order, core_cycle + 500, 1, 3);
     end
     drain();
+
+    // Hold counter past its limit
+    hold_storm(12'hA00, 65600);
+    sync();
     $display("counters: holds %0d overflows %0d mismatches %0d", model.aligner.holds, model.aligner.overflows,
              model.aligner.mismatches);
   endtask
@@ -1551,6 +1617,34 @@ module saida_pdet_tb;
       after_reset(1);
     end
     drain();
+
+    // With test_mode high the core sees the link reset at once, so a report that entered the buffer at
+    // the last edge before it cannot reach the crossing FIFO and must be sent after the reset.
+    test_mode = 1'b1;
+    for (int step = 0; step < 2; step++) begin
+      int        order_one [$] = '{0};
+      longint    give_up;
+      reset_streams();
+      clear_range(12'h000, 12'h03F);
+      sync();
+      $display("%0.1f ns: link reset in test mode just after a report entered the buffer", $realtime);
+      tone_bursts(0, 1, 1);
+      traffic(order_one, core_cycle + 60);
+      give_up = core_cycle + 200;
+      while (expected.size() == 0 && core_cycle < give_up)
+        @(negedge clk_core);
+      if (expected.size() == 0) begin
+        fail("no detection from a single tone");
+        break;
+      end
+      wait_until(expected[0].cycle + 1);
+      #(0.05 + 0.25 * step);
+      pulse_resets(0, 1);
+      wait_cycles(40);
+      after_reset(0);
+      drain();
+    end
+    test_mode = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1609,7 +1703,10 @@ module saida_pdet_tb;
   // Watchdog
   initial begin
     real limit;
+    string name;
     limit = 120000.0;
+    if ($value$plusargs("test=%s", name) && name == "cut")
+      limit = 250000.0;
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     $display("BENCH FAIL: watchdog at %0.1f ns", $realtime);
