@@ -16,4 +16,6 @@ r02   1b6d7c1      placement  -51.5       -211.6    not run   n/a       n/a     
 r03a  f4ac517      sign-off   +37.0       0         +12.5     53 edges  0        71,163    not recorded
 r03b  6631cb5      sign-off   +10.1       0         +9.4      120 edges 0        79,822    11,813
 r04   7f066b3      route      +22.0       0         +5.3      57 edges  0        60,852    10,505
+r06   3af7ea5      sign-off   +27.8       0         +0.01     57 edges  0        60,852    10,219
+r06c  d81ef0e      sign-off   +27.8       0         +0.01     57 edges  0        60,852    10,219
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
