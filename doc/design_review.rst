@@ -5,7 +5,7 @@ saida_pdet design review
 The plan was reviewed before any design work by readers who had only the requirements and the plan, and
 again later from the requirements and the plan alone. Each reader worked concrete cases through the plan
 and reported only faults with a failing case. The findings below carry the fix that the specification now
-holds and the test or run that covers each. A run named *open* has not been made yet. Bench runs are named
+holds and the test or run that covers each. Bench runs are named
 by their ``+test=`` argument.
 
 1. Findings
@@ -48,11 +48,11 @@ R9   combiner lanes 5 to 7 cannot meet the   serious  a bin takes ceil(8/COMBINE
      throughput goal                                  the goal is bins per kcycle times cycles    (FIGURE lines), goal in
                                                       per bin                                     sign-off
 R10  the IR budget counted half the macro    serious  each macro's clock is gated by its access;  sign-off power and ir,
-     current                                          the grid is sized for Liberty power plus    open
+     current                                          the grid is sized for Liberty power plus    run r06 (0.44%)
                                                       the requirements' figures
 R11  the read chain misses setup at SS in    serious  chain multiplexers and repeaters in LVT,    placed timing at SS
-     RVT                                              at most 100 ps a level; a midpoint
-                                                      register from the spare cycle if needed
+     RVT                                              at most 100 ps a level; a midpoint          (r02), sign-off slack
+                                                      register from the spare cycle if needed     (r06, +27.8 ps)
 R12  the locked cell count is twice the      none     kept as a ceiling on gross synthesis error; the placed count is
      planned size                                     tracked against 50,000 by the project's own figure
 ==== ======================================= ======== =========================================== ==========================
@@ -74,7 +74,7 @@ FIFOs                                                     common burst start
 the core's copy of the link reset must not cut a report   asserted and released on clk_core      bench ``resets_report``
 drain mid-cycle
 port registers on gated leaves are skewed                 port registers on ungated leaves       sign-off clocks,
-                                                                                                 open
+                                                                                                 r06 (16 ps)
 link pins far from their registers                        a band of rows along the north edge    CI floorplan check
                                                           of the center column
 pkt_ready 720 ps and rpt_ready 800 ps                     each handshake's reverse signal takes  sign-off sdc
