@@ -18,4 +18,5 @@ r03b  6631cb5      sign-off   +10.1       0         +9.4      120 edges 0       
 r04   7f066b3      route      +22.0       0         +5.3      57 edges  0        60,852    10,505
 r06   3af7ea5      sign-off   +27.8       0         +0.01     57 edges  0        60,852    10,219
 r06c  d81ef0e      sign-off   +27.8       0         +0.01     57 edges  0        60,852    10,219
+r08   d37532e      sign-off   +27.8       0         +0.01     57 edges  0        60,852    10,219
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
