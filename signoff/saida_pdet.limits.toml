@@ -109,3 +109,9 @@ min    = 47800.0
 figure = "burst_throughput_per_kcycle"
 value  = "bench_bins_per_kcycle * bench_cycles_per_bin"
 min    = 1000.0
+
+# Outline fixed at RTL freeze: the bank row sets the width, 52% starting
+# utilization the height, giving a die of 712.368 x 155.520 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 110790.0
