@@ -306,7 +306,7 @@ def check_chains(components, pins, nets, chains_file):
             return True
         return depth > 0 and any(reaches_chain(instance, chain, depth - 1) for instance, pin in loads
                                  if instance != "PIN" and pin == "A"
-                                 and components[instance]["master"].startswith(("BUF", "HB", "INV")))
+                                 and components[instance]["master"].startswith(("BUF", "HB", "INV", "CKINV")))
 
     scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
     seen = set()
@@ -319,7 +319,7 @@ def check_chains(components, pins, nets, chains_file):
                 break
             next_flop = [instance for instance, pin in loads if pin == "SI"]
             buffers = [instance for instance, pin in loads if instance != "PIN" and pin == "A"
-                       and components[instance]["master"].startswith(("BUF", "HB", "INV"))]
+                       and components[instance]["master"].startswith(("BUF", "HB", "INV", "CKINV"))]
             # A chain may pass through repair and port buffers that also feed logic
             onward = [instance for instance in buffers if reaches_chain(instance, chain, 6)]
             if len(next_flop) == 1:

@@ -24,7 +24,7 @@ proc reorder_driver {net} {
 }
 
 proc reorder_is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 set chains {}
@@ -103,11 +103,17 @@ dict for {chain members} $chains {
 # Flops of one clock leaf follow each other, so that most shift paths see no
 # skew. Leaves are visited in bands by their centers, alternately west to
 # east and east to west. Inside a leaf each next flop is the nearest one
-# left.
+# left. The leaves come back as lists in that order.
 
 proc reorder_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc reorder_distance {first second} {
+    lassign [reorder_center $first] x0 y0
+    lassign [reorder_center $second] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
 proc reorder_chain {members} {
@@ -149,6 +155,7 @@ proc reorder_chain {members} {
     set last_x [lindex $keyed 0 3]
     set last_y [lindex $keyed 0 4]
     foreach entry $keyed {
+        set leaf_order {}
         set left {}
         foreach inst [dict get $leaves [lindex $entry 2]] {
             lappend left [list $inst {*}[reorder_center $inst]]
@@ -166,11 +173,69 @@ proc reorder_chain {members} {
                 incr index
             }
             lassign [lindex $left $best] inst last_x last_y
-            lappend order $inst
+            lappend leaf_order $inst
             set left [lreplace $left $best $best]
         }
+        lappend order $leaf_order
     }
-    return [list $order [dict size $leaves]]
+    return $order
+}
+
+# ------------------------------------------------------------------------------
+# Chains of whole leaves
+# ------------------------------------------------------------------------------
+# The clk_core chains share their flops out again, so that no leaf is split
+# between chains and a shift path meets another leaf only where its chain
+# moves on. Each chain takes whole leaves in visiting order up to its share.
+
+proc split_by_leaves {leaves chain_count} {
+    set total 0
+    foreach leaf $leaves {
+        incr total [llength $leaf]
+    }
+    set chains {}
+    set current {}
+    set done 0
+    foreach leaf $leaves {
+        set share [expr {double($total) * ([llength $chains] + 1) / $chain_count}]
+        if {[llength $current] > 0 && [llength $chains] < $chain_count - 1
+            && $done + [llength $leaf] / 2.0 > $share} {
+            lappend chains $current
+            set current {}
+        }
+        lappend current {*}$leaf
+        incr done [llength $leaf]
+    }
+    lappend chains $current
+    return $chains
+}
+
+set old_wires {}
+dict for {chain members} $chains {
+    set old_wire 0
+    for {set i 1} {$i < [llength $members]} {incr i} {
+        incr old_wire [reorder_distance [lindex $members $i-1] [lindex $members $i]]
+    }
+    dict set old_wires $chain $old_wire
+}
+
+set core_flops {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend core_flops {*}[dict get $chains $chain]
+}
+set ordered_chains {}
+set core_leaves [reorder_chain $core_flops]
+set chain 0
+foreach members [split_by_leaves $core_leaves $core_chains] {
+    dict set ordered_chains $chain $members
+    incr chain
+}
+set link_leaves [reorder_chain [dict get $chains $link_chain]]
+dict set ordered_chains $link_chain [concat {*}$link_leaves]
+foreach leaf [concat $core_leaves $link_leaves] {
+    foreach inst $leaf {
+        dict set leaf_of [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -179,22 +244,12 @@ proc reorder_chain {members} {
 # Each SI moves to the new previous flop's QN. Repair buffers that served
 # only the old links are left without loads and are removed.
 
-proc reorder_distance {first second} {
-    lassign [reorder_center $first] x0 y0
-    lassign [reorder_center $second] x1 y1
-    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-}
-
 set released {}
 set chain_channel [open $chain_file w]
 puts $chain_channel "# chain order instance"
-dict for {chain members} $chains {
-    set old_wire 0
-    for {set i 1} {$i < [llength $members]} {incr i} {
-        incr old_wire [reorder_distance [lindex $members $i-1] [lindex $members $i]]
-    }
-
-    lassign [reorder_chain $members] ordered leaf_count
+dict for {chain ordered} $ordered_chains {
+    set old_wire [dict get $old_wires $chain]
+    set leaf_count [llength [lsort -unique [lmap inst $ordered { dict get $leaf_of [$inst getName] }]]]
     set previous [dict get $heads $chain]
     set order 0
     set wire 0
