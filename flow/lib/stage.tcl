@@ -96,6 +96,21 @@ proc constrain_scan_inputs {} {
     }
 }
 
+# The flow reads port hold up to 8 ps better than sign-off (r11). Its
+# sessions load both corners, and the register nearest the mean arrival over
+# both, which the port budgets count from, is another than sign-off's nearest
+# at the fast corner alone. The hold repairs therefore count the data inputs'
+# minimum delay from 8 ps before that reference. Setup is not touched.
+set port_hold_guard 8
+
+proc guard_port_hold {} {
+    if {![info exists ::core_arrival] || ![info exists ::link_arrival]} {
+        error "the constraints set no reference arrival for the port budgets"
+    }
+    set_input_delay {*}$::core_arrival -min [expr {-$::port_hold_guard}] [get_ports ant*]
+    set_input_delay {*}$::link_arrival -min [expr {-$::port_hold_guard}] [get_ports {pkt_data* pkt_valid rpt_ready}]
+}
+
 # Optional steps that other scripts of the block add, such as scan
 proc run_hook {name} {
     set script $::block_dir/$name.tcl

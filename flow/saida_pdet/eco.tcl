@@ -8,17 +8,27 @@ open_stage 5_route {SS FF}
 set ::clock_tree_built 1
 read_constraints
 constrain_scan_inputs
+guard_port_hold
 read_spef $build_dir/5_route.spef
 
 # ------------------------------------------------------------------------------
 # Violations left after routing
 # ------------------------------------------------------------------------------
 
+# Hold is repaired up to its target, which is the margin that the earlier
+# stages aim at, so that sign-off reads that margin too and not what is left
+# of it after extraction. The repair aims 2 ps higher, since outside the port
+# paths sign-off reads 95% of the endpoints within 2 ps of the flow (r11).
+
+set eco_hold_target 10
+set eco_setup_margin 5
+set eco_hold_margin  12
+
 proc open_violations {} {
     set found {}
-    foreach {label corner side} {setup SS max hold SS min hold FF min} {
+    foreach {label corner side target} [list setup SS max 0 hold SS min $::eco_hold_target hold FF min $::eco_hold_target] {
         set slack [sta::worst_slack -corner $corner -$side]
-        if {$slack < 0} {
+        if {$slack < $target} {
             lappend found [format "%s %.1f ps at %s" $label $slack $corner]
         }
     }
@@ -76,11 +86,8 @@ set nets_before  [net_pins]
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Small margins, since the wires are now extracted. Only new and resized
-# cells are legalized, all others stay locked where the router left them.
-
-set eco_setup_margin 5
-set eco_hold_margin  5
+# Only new and resized cells are legalized, all others stay locked where the
+# router left them.
 
 global_route -start_incremental
 repair_design_with_test_controls

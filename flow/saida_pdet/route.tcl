@@ -8,6 +8,7 @@ open_stage 4_cts {SS FF}
 set ::clock_tree_built 1
 read_constraints
 constrain_scan_inputs
+guard_port_hold
 set_placement_wire_rc
 
 # ------------------------------------------------------------------------------
