@@ -94,6 +94,16 @@ check-clock-tree:
 	    CHECK_PARASITICS=$(CHECK_WIRES) \
 	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_tree_report.tcl)
 
+# Cell counts by origin, a report for the run records and no check
+.PHONY: cell-breakdown
+
+cell-breakdown:
+	@mkdir -p $(CHECKS_BUILD)
+	env FLOW_HOME=$(FLOW_HOME) PLATFORM_BUILD=$(PLATFORM_BUILD) BREAKDOWN_DEF=$(CHECK_DEF) \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/cell_breakdown.tcl \
+	    > $(CHECKS_BUILD)/cell-breakdown.log 2>&1 || { tail -n 15 $(CHECKS_BUILD)/cell-breakdown.log; exit 1; }
+	@sed -n '/^clock tree\|^hold\|^synthesis\|^timing\|^total/p' $(CHECKS_BUILD)/cell-breakdown.log
+
 # ------------------------------------------------------------------------------
 # Simulation checks
 # ------------------------------------------------------------------------------
