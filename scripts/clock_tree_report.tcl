@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# clock_tree_report.tcl -- utilization, insertion delay and skew per clock
+# clock_tree_report.tcl -- utilization, latency, skew and tree cells per clock
 # ------------------------------------------------------------------------------
 # Run by openroad from the repository root with FLOW_HOME, PLATFORM_BUILD,
 # CHECK_DEF, CHECK_SDC and CHECK_WORK set. CHECK_PARASITICS is "extract"
@@ -157,4 +157,60 @@ foreach corner $corners {
     }
 }
 
-puts "PASS utilization, insertion delay and skew of [llength $clocks] clocks at [join $corners { and }]"
+# ------------------------------------------------------------------------------
+# Tree cells
+# ------------------------------------------------------------------------------
+# Buffers and inverters from each clock port down to the register and macro
+# clock pins, through the clock gates, which are counted apart. A clock that
+# reaches its registers without one buffer has no tree.
+
+proc tree_outputs {instance} {
+    set nets {}
+    foreach term [$instance getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend nets [$term getNet]
+        }
+    }
+    return $nets
+}
+
+puts [format "%-9s %12s %12s" clock "tree cells" "clock gates"]
+foreach clock $clocks {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "no port net for $clock"
+    }
+    set repeaters 0
+    set gates 0
+    set seen {}
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} continue
+                set instance [$term getInst]
+                set master [[$instance getMaster] getName]
+                if {[dict exists $seen [$instance getName]]} continue
+                if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                    incr repeaters
+                } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+                    incr gates
+                } else {
+                    continue
+                }
+                dict set seen [$instance getName] 1
+                lappend next {*}[tree_outputs $instance]
+            }
+        }
+        set nets $next
+    }
+    if {$repeaters == 0} {
+        fail "$clock reaches its registers through no buffer"
+    }
+    puts [format "%-9s %12d %12d" $clock $repeaters $gates]
+    puts "FIGURE clock_tree_cells_$clock $repeaters"
+    puts "FIGURE clock_gates_$clock $gates"
+}
+
+puts "PASS utilization, insertion delay, skew and tree cells of [llength $clocks] clocks at [join $corners { and }]"
