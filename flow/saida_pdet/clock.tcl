@@ -10,71 +10,55 @@ set_placement_wire_rc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Clock distribution
+# Clock trees
 # ------------------------------------------------------------------------------
-# Both clocks enter at the west edge. Each runs as a trunk of large LVT
-# buffers along the middle of the band under the banks to a hub at the center
-# column, and from there as a spine to the west and to the east, so that the
-# far ends of the strip see equal trunk delay. Registers and clock gates are
-# grouped into branches, taps and leaves by position, and the SRAM clocks hang
-# on the taps behind their clock gates like any register. Branches near the
-# hub are then padded to the latency of those at the ends of the spine.
+# clk_core enters at the west edge and crosses the whole strip, so the trunk
+# takes the largest LVT buffers. The SRAM clocks hang behind their clock gates
+# on the register tree and are balanced with it. The skew bound stops the
+# builder from spending skew on the data paths, which would move the port
+# registers away from the mean arrival.
 
-source $block_dir/clock_trunk.tcl
-
-set trunk_buffer   BUFx24_ASAP7_75t_L
-set tap_buffer     BUFx16f_ASAP7_75t_L
-set leaf_buffer    BUFx12_ASAP7_75t_L
-set pad_buffer     BUFx4_ASAP7_75t_L
-set gate_cell       ICGx5_ASAP7_75t_L
-set small_gate_cell ICGx2_ASAP7_75t_L
-set trunk_spacing  100.0
-set branch_size    400
-set branch_span    100.0
-set tap_size       96
-set tap_span       40.0
-set leaf_size      32
-set leaf_span      20.0
-set pad_delay      15.0
-
-set trunk_core  [$block getCoreArea]
-set trunk_cells {}
-set trunk_pad_count 0
-
-# Hub between the two tables, spine in the middle of the band under the banks
-set bank_bottom [$trunk_core yMax]
-set tables {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq $bank_master} {
-        set bank_bottom [expr {min($bank_bottom, [[$inst getBBox] yMin])}]
-    } elseif {$master eq $table_master} {
-        lappend tables [$inst getBBox]
-    }
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {
+    BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L  BUFx6f_ASAP7_75t_L  BUFx4_ASAP7_75t_L
 }
-if {[llength $tables] != 2} {
-    error "clock trunk: [llength $tables] tables of $table_master, expected 2"
-}
-set tables [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} $tables]
-set hub_x   [expr {([[lindex $tables 0] xMax] + [[lindex $tables 1] xMin]) / 2}]
-set spine_y [expr {([$trunk_core yMin] + $bank_bottom) / 2}]
+set clock_max_skew 30
 
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Wide trunk
+# The registers lie up to 700 um from the clock pin, so wire is half of each
+# trunk stage's delay. Nets of the tree longer than trunk_length get twice the
+# width and spacing, which halves their resistance.
+set trunk_length 50.0
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
 foreach clock {clk_core clk_link} {
-    build_clock_distribution $clock $hub_x $spine_y
-}
-detailed_placement
-global_connect
-
-set_propagated_clock [all_clocks]
-for {set pass 0} {$pass < 2} {incr pass} {
-    estimate_parasitics -placement
-    foreach clock {clk_core clk_link} {
-        balance_clock $clock
+    set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set box [$net getTermBBox]
+            if {[um [expr {[$box dx] + [$box dy]}]] > $trunk_length} {
+                assign_ndr -ndr clock_trunk -net [$net getName]
+                incr trunk_nets
+            }
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} continue
+                if {![regexp {^BUF} [[[$term getInst] getMaster] getName]]} continue
+                foreach output [[$term getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
     }
-    detailed_placement
-    global_connect
 }
-set_dont_touch [get_cells [lmap inst $trunk_cells { $inst getName }]]
+puts "clock trunk: $trunk_nets nets with twice the width"
 
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf
