@@ -27,39 +27,6 @@ set clock_max_skew 30
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# Wide trunk
-# The registers lie up to 700 um from the clock pin, so wire is half of each
-# trunk stage's delay. Nets of the tree longer than trunk_length get twice the
-# width and spacing, which halves their resistance.
-set trunk_length 50.0
-
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets 0
-foreach clock {clk_core clk_link} {
-    set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            set box [$net getTermBBox]
-            if {[um [expr {[$box dx] + [$box dy]}]] > $trunk_length} {
-                assign_ndr -ndr clock_trunk -net [$net getName]
-                incr trunk_nets
-            }
-            foreach term [$net getITerms] {
-                if {[$term isOutputSignal]} continue
-                if {![regexp {^BUF} [[[$term getInst] getMaster] getName]]} continue
-                foreach output [[$term getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-}
-puts "clock trunk: $trunk_nets nets with twice the width"
-
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ------------------------------------------------------------------------------
