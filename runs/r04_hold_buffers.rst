@@ -10,6 +10,8 @@ links joined flops on different clock leaves, whose skew made them miss hold at 
 The chains are now re-ordered after the tree so that the flops of one leaf follow each other, with the same
 flops in each chain (856 links across leaves remain), and the hold margin is 10 ps at the tree and on the
 global routes. Sign-off reads hold 2 to 7 ps better than the flow's last figures, so 10 ps is enough.
+(Corrected by r11: on the layout of r06 sign-off read the antenna port paths 5 to 8 ps worse than the flow,
+and the hold margin of 10 ps was not kept there.)
 
 The runs are compared in the following table. Flow figures, not sign-off ones.
 

@@ -41,15 +41,17 @@ run_hook scan_reorder
 set ::clock_tree_built 1
 read_constraints
 constrain_scan_inputs
+guard_port_hold
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # The hold margin covers the change from estimated to extracted clock wires,
-# and routing repairs hold again on its global routes. Sign-off reads hold a
-# few ps better than the flow. Since the chains follow the leaves, most scan
-# paths from QN to SI meet it without padding.
+# and routing repairs hold again on its global routes. Sign-off reads port
+# hold up to 8 ps worse than the flow, which the port guard covers (r11).
+# Since the chains follow the leaves, most scan paths from QN to SI meet the
+# margin without padding.
 
 set cts_setup_margin 10
 set hold_margin      10

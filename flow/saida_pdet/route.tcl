@@ -32,8 +32,8 @@ puts [format "global route: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at 
 # Repair on global routes
 # ------------------------------------------------------------------------------
 # Only the nets that the repair and the legalization touch are routed again.
-# The hold margin is the tree stage's, since sign-off reads hold a few ps better
-# than the global routes, and a wider one padded about 3,000 more D pins.
+# The hold margin is the tree stage's. A wider one padded about 3,000 more D
+# pins, and what extraction takes from it is restored by the ECO stage.
 
 set route_setup_margin 5
 set hold_margin        10
