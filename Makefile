@@ -35,8 +35,8 @@ ci-early: place
 
 ci-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BLOCK_BUILD)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
-	    --chains $(BLOCK_BUILD)/scan_chains.txt
-	bash tests/cases/floorplan_faults.sh $(BLOCK_BUILD)/3_place.def $(BLOCK_BUILD)/scan_chains.txt \
+	    --chains $(BLOCK_BUILD)/3_place_chains.txt
+	bash tests/cases/floorplan_faults.sh $(BLOCK_BUILD)/3_place.def $(BLOCK_BUILD)/3_place_chains.txt \
 	    $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl
 
 # ------------------------------------------------------------------------------

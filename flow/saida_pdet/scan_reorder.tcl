@@ -1,13 +1,15 @@
 # ------------------------------------------------------------------------------
 # scan_reorder.tcl -- chain order by clock leaf after the tree
 # ------------------------------------------------------------------------------
-# Sourced by clock.tcl once the tree is built. Each chain keeps its flops, and
-# the chain list in the build folder is written again.
+# Sourced by clock.tcl once the tree is built. The chains as the placement
+# stitched them are read from that stage's list, so that the stage can run
+# again, and the final list is written beside it.
 
 set block [ord::get_db_block]
 
 set core_chains  7
 set link_chain   7
+set placed_file  $::build_dir/3_place_chains.txt
 set chain_file   $::build_dir/scan_chains.txt
 
 # ------------------------------------------------------------------------------
@@ -28,7 +30,7 @@ proc reorder_is_repeater {inst} {
 }
 
 set chains {}
-set channel [open $chain_file r]
+set channel [open $placed_file r]
 while {[gets $channel line] >= 0} {
     if {[string match #* $line] || [llength $line] != 3} continue
     lassign $line chain order name

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 set core_chains  7
 set link_chain   7
-set chain_file   $::build_dir/scan_chains.txt
+set chain_file   $::build_dir/3_place_chains.txt
 set synchronizer_patterns {*reset_sync* *reset_in_* *u_sync_*}
 
 # ------------------------------------------------------------------------------
