@@ -204,46 +204,137 @@ picture-%: $(BLOCK_BUILD)/%.def
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each corner's timing view is written in a session of its own, from the
-# functional constraints without the input driving cells. The extraction
-# rules hold one model, so one SPEF serves every corner.
+# Modes, corners and the power plan come from the sign-off configuration. The
+# parasitics and timing reports come from OpenROAD on the final DEF, as at
+# sign-off, and every corner runs in a session of its own. The timing views
+# are written from each mode's constraints without the input driving cells.
+# The delivered constraints take their port reference from the main mode's
+# register arrivals at every corner.
 
-HANDOFF_BUILD   ?= build/handoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_SDC     := $(HANDOFF_BUILD)/run/$(DESIGN_TOP)_views.sdc
-HANDOFF_INPUTS  := $(BLOCK_BUILD)/6_final.odb $(BLOCK_DIR)/handoff.tcl $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)
-HANDOFF_VIEWS   := $(addprefix $(HANDOFF_BUILD)/$(DESIGN_TOP),.gds .lef .spef .v _func.sdc _shift.sdc) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(DESIGN_TOP)_$(corner).lib)
-HANDOFF_STAGE    = HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_VIEW=$(1) $(PNR_STAGE) $(BLOCK_DIR)/handoff.tcl
+HANDOFF_BUILD    ?= build/handoff
+HANDOFF_CONFIG   ?= signoff/saida_pdet.toml
+HANDOFF_THREADS  := 4
+HANDOFF_QUERY     = $(shell python3 scripts/handoff/signoff_config.py $(HANDOFF_CONFIG) $(1))
+HANDOFF_RUNS     := $(call HANDOFF_QUERY,runs)
+HANDOFF_MODES    := $(call HANDOFF_QUERY,modes)
+HANDOFF_MAIN     := $(firstword $(HANDOFF_MODES))
+HANDOFF_CORNERS  := $(sort $(foreach run,$(HANDOFF_RUNS),$(lastword $(subst _, ,$(run)))))
+HANDOFF_RUN_DIR  := $(HANDOFF_BUILD)/run
+HANDOFF_LIBERTY  := $(HANDOFF_RUN_DIR)/liberty
+HANDOFF_SPEF     := $(HANDOFF_BUILD)/$(DESIGN_TOP).spef
+HANDOFF_INPUTS   := $(BLOCK_DIR)/setup.tcl $(FLOW_LIB) $(PLATFORM_FILES)
+HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STAGE     = HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_VIEW=$(1) $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit \
+                    $(BLOCK_DIR)/handoff.tcl
 
-.PHONY: handoff
+.SECONDEXPANSION:
 
-handoff: $(HANDOFF_VIEWS)
-	@echo "hand-off views in $(HANDOFF_BUILD):"
-	@cd $(HANDOFF_BUILD) && ls -l $(notdir $(HANDOFF_VIEWS))
+run_mode   = $(firstword $(subst _, ,$(1)))
+run_corner = $(lastword $(subst _, ,$(1)))
+
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_BUILD)/$(DESIGN_TOP),.gds .lef .spef .v) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(DESIGN_TOP)_$(mode).sdc) \
+                   $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_BUILD)/$(DESIGN_TOP)_$(run).lib)
+HANDOFF_REPORTS := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_BUILD)/timing/$(run).rpt) \
+                   $(HANDOFF_BUILD)/ir/$(DESIGN_TOP).ir.rpt $(HANDOFF_BUILD)/$(DESIGN_TOP)_references.txt
+HANDOFF_SCRIPTS := $(HANDOFF_BUILD)/reduce_stack.tcl $(HANDOFF_BUILD)/clock_gate_liberty.tcl
+HANDOFF_SET     := $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_SCRIPTS)
+
+.PHONY: handoff handoff-check
+
+handoff: $(HANDOFF_BUILD)/MANIFEST.txt
+	@cat $<
 
 $(HANDOFF_BUILD)/%: FLOW_LOGS := $(HANDOFF_BUILD)/logs
 
-$(HANDOFF_SDC): $(SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-
-$(HANDOFF_BUILD)/$(DESIGN_TOP).lef $(HANDOFF_BUILD)/$(DESIGN_TOP).spef &: $(HANDOFF_INPUTS)
-	@mkdir -p $(HANDOFF_BUILD)/logs
-	$(call timed_stage,handoff_abstract,$(call HANDOFF_STAGE,abstract))
-
-$(HANDOFF_BUILD)/$(DESIGN_TOP)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_SDC)
-	@mkdir -p $(HANDOFF_BUILD)/logs
-	$(call timed_stage,handoff_$*,FLOW_SDC=$(HANDOFF_SDC) $(call HANDOFF_STAGE,$*))
+# Records the stage, commit and tree state with which a view ($@ unless
+# named) was made
+define record_view
+	@mkdir -p $(HANDOFF_RUN_DIR)/made
+	@printf '%s\t%s\t%s\n' "$(1)" "$$(git rev-parse HEAD 2>/dev/null || echo none)" \
+	    "$$(if git diff --quiet HEAD 2>/dev/null; then echo clean; else echo modified; fi)" \
+	    > $(HANDOFF_RUN_DIR)/made/$(notdir $(or $(2),$@))
+endef
 
 $(HANDOFF_BUILD)/$(DESIGN_TOP).gds: $(BLOCK_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+	$(call record_view,6_gds)
 
 $(HANDOFF_BUILD)/$(DESIGN_TOP).v: $(BLOCK_BUILD)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
+	$(call record_view,6_final)
 
-$(HANDOFF_BUILD)/$(DESIGN_TOP)_%.sdc: constraints/$(DESIGN_TOP)_%.sdc
+$(HANDOFF_BUILD)/reduce_stack.tcl: flow/platform/reduce_stack.tcl
 	@mkdir -p $(@D)
 	cp $< $@
+	$(call record_view,copy)
+
+$(HANDOFF_BUILD)/clock_gate_liberty.tcl: scripts/handoff/clock_gate_liberty.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call record_view,copy)
+
+$(HANDOFF_BUILD)/$(DESIGN_TOP).lef: $(BLOCK_BUILD)/6_final.odb $(BLOCK_DIR)/handoff.tcl $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	$(call timed_stage,handoff_abstract,$(call HANDOFF_STAGE,abstract))
+	$(call record_view,handoff_abstract)
+
+$(HANDOFF_SPEF): $(BLOCK_BUILD)/6_final.def $(BLOCK_DIR)/handoff_parasitics.tcl $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	$(call timed_stage,handoff_parasitics,HANDOFF_DIR=$(HANDOFF_BUILD) \
+	    $(HANDOFF_OPENROAD) $(BLOCK_DIR)/handoff_parasitics.tcl)
+	$(call record_view,handoff_parasitics)
+
+# Clock gate views for OpenSTA, from the kit's sequential Liberty
+$(HANDOFF_LIBERTY)/%.done: scripts/handoff/clock_gate_liberty.tcl
+	@mkdir -p $(@D)
+	tclsh $< $(@D) $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*_$*_nldm_*.lib > $@
+
+# Timing report of one mode and corner, with the register arrivals
+$(HANDOFF_BUILD)/timing/%.rpt $(HANDOFF_RUN_DIR)/arrivals_%.tsv &: $(BLOCK_BUILD)/6_final.def $(HANDOFF_SPEF) \
+        $(BLOCK_DIR)/handoff_timing.tcl $(HANDOFF_INPUTS) $$(call HANDOFF_QUERY,sdc $$(call run_mode,$$*)) \
+        $(HANDOFF_LIBERTY)/$$(call run_corner,$$*).done
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	$(call timed_stage,handoff_timing_$*,HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) \
+	    HANDOFF_MODE=$(call run_mode,$*) HANDOFF_CORNER=$(call run_corner,$*) \
+	    FLOW_SDC="$(call HANDOFF_QUERY,sdc $(call run_mode,$*))" \
+	    $(HANDOFF_OPENROAD) $(BLOCK_DIR)/handoff_timing.tcl)
+	$(call record_view,handoff_timing_$*,$(HANDOFF_BUILD)/timing/$*.rpt)
+
+# Mode constraints without the input driving cells, for the timing views
+$(HANDOFF_RUN_DIR)/views_%.sdc: $$(call HANDOFF_QUERY,sdc $$*)
+	@mkdir -p $(@D)
+	cat $^ | grep -v '^[[:space:]]*set_driving_cell' > $@
+
+$(HANDOFF_BUILD)/$(DESIGN_TOP)_%.lib: $(BLOCK_BUILD)/6_final.odb $(HANDOFF_SPEF) $(BLOCK_DIR)/handoff.tcl \
+        $(HANDOFF_INPUTS) $(HANDOFF_RUN_DIR)/views_$$(call run_mode,$$*).sdc
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	$(call timed_stage,handoff_view_$*,FLOW_SDC=$(HANDOFF_RUN_DIR)/views_$(call run_mode,$*).sdc \
+	    HANDOFF_MODE=$(call run_mode,$*) $(call HANDOFF_STAGE,$(call run_corner,$*)))
+	$(call record_view,handoff_view_$*)
+
+# Stand-alone constraints of every mode, with the reference of the main mode
+HANDOFF_ARRIVALS := $(foreach run,$(filter $(HANDOFF_MAIN)_%,$(HANDOFF_RUNS)),$(HANDOFF_RUN_DIR)/arrivals_$(run).tsv)
+
+$(HANDOFF_BUILD)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_ARRIVALS) scripts/handoff/resolve_sdc.py $$(call HANDOFF_QUERY,sdc $$*)
+	@mkdir -p $(@D)
+	python3 scripts/handoff/resolve_sdc.py --sdc $(call HANDOFF_QUERY,sdc $*) --out $@ \
+	    --references $(HANDOFF_BUILD)/$(DESIGN_TOP)_references.txt $(HANDOFF_ARRIVALS)
+	$(call record_view,handoff_sdc)
+	$(call record_view,handoff_sdc,$(HANDOFF_BUILD)/$(DESIGN_TOP)_references.txt)
+
+$(HANDOFF_BUILD)/$(DESIGN_TOP)_references.txt: $(HANDOFF_BUILD)/$(DESIGN_TOP)_$(HANDOFF_MAIN).sdc
+
+$(HANDOFF_BUILD)/ir/$(DESIGN_TOP).ir.rpt: $(BLOCK_BUILD)/6_final.odb $(HANDOFF_SPEF) $(BLOCK_DIR)/handoff_ir.tcl \
+        $(HANDOFF_INPUTS) $(SDC_FUNC) $(HANDOFF_CONFIG)
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	$(call timed_stage,handoff_ir,HANDOFF_DIR=$(HANDOFF_BUILD) \
+	    HANDOFF_MACRO_MW="$(call HANDOFF_QUERY,macro-mw)" HANDOFF_IR_LIMIT=$(call HANDOFF_QUERY,ir-limit) \
+	    $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit $(BLOCK_DIR)/handoff_ir.tcl)
+	$(call record_view,handoff_ir)
+
+$(HANDOFF_BUILD)/MANIFEST.txt: $(HANDOFF_SET) scripts/handoff/manifest.py FORCE
+	python3 scripts/handoff/manifest.py --dir $(HANDOFF_BUILD) --database $(BLOCK_BUILD)/6_final.def \
+	    --out $@ $(HANDOFF_SET)

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# signoff_config.py -- modes, corners and power plan from sign-off's TOML
+# ------------------------------------------------------------------------------
+import sys
+import tomllib
+from pathlib import Path
+
+
+def load(path):
+    """The configuration with its included files, lists added up."""
+    config = tomllib.loads(Path(path).read_text())
+    merged = {}
+    for name in [config.get("include")] if isinstance(config.get("include"), str) else config.get("include", []):
+        merged = load(name)
+    for key, value in config.items():
+        if isinstance(value, list) and isinstance(merged.get(key), list):
+            merged[key] = merged[key] + value
+        elif isinstance(value, dict) and isinstance(merged.get(key), dict):
+            merged[key] = {**merged[key], **value}
+        else:
+            merged[key] = value
+    return merged
+
+
+def corners(config):
+    names = []
+    for corner in config.get("corner", []):
+        if corner["name"] not in names:
+            names.append(corner["name"])
+    return names
+
+
+def main():
+    config = load(sys.argv[1])
+    query = sys.argv[2]
+    modes = config["mode"]
+    if query == "runs":
+        print(" ".join(f"{mode['name']}_{corner}" for mode in modes
+                       for corner in mode.get("corners", corners(config))))
+    elif query == "modes":
+        print(" ".join(mode["name"] for mode in modes))
+    elif query == "sdc":
+        print(" ".join(next(mode for mode in modes if mode["name"] == sys.argv[3])["sdc"]))
+    elif query == "macro-mw":
+        print(" ".join(f"{name} {value}" for name, value in config["power"]["macro_mw"].items()))
+    elif query == "ir-limit":
+        print(config["limits"]["ir_drop_pct"])
+    else:
+        sys.exit(f"unknown query {query}")
+
+
+if __name__ == "__main__":
+    main()
