@@ -338,3 +338,58 @@ $(HANDOFF_BUILD)/ir/$(DESIGN_TOP).ir.rpt: $(BLOCK_BUILD)/6_final.odb $(HANDOFF_S
 $(HANDOFF_BUILD)/MANIFEST.txt: $(HANDOFF_SET) scripts/handoff/manifest.py FORCE
 	python3 scripts/handoff/manifest.py --dir $(HANDOFF_BUILD) --database $(BLOCK_BUILD)/6_final.def \
 	    --out $@ $(HANDOFF_SET)
+
+# ------------------------------------------------------------------------------
+# Hand-off checks
+# ------------------------------------------------------------------------------
+# Each delivered constraint file is loaded with the delivered netlist and
+# parasitics in a fresh OpenSTA session a corner, and its worst slacks must
+# stand within the tolerance of those of the sign-off run named here. The
+# abstract is read back over the kit's whole stack and held to the
+# floorplan's pin edges and to M1-M7. The variables under check can be
+# pointed at other files, which the fault cases do.
+
+HANDOFF_SIGNOFF     ?= build/signoff/$(DESIGN_TOP)/report.json
+HANDOFF_TOLERANCE   := 2
+HANDOFF_CHECKS      ?= $(HANDOFF_BUILD)/check
+HANDOFF_CHECK_SDC   ?= $(HANDOFF_BUILD)/$(DESIGN_TOP)_MODE.sdc
+HANDOFF_CHECK_LEF   ?= $(HANDOFF_BUILD)/$(DESIGN_TOP).lef
+HANDOFF_PIN_EDGES   := south=ant* north=pkt_*,rpt_* west=clk_*,rst_*,scan_*,test_mode
+HANDOFF_LAYERS      := M1 M2 M3 M4 M5 M6 M7
+HANDOFF_SUPPLY      := M7
+
+.PHONY: handoff-abstract-check handoff-faults
+
+handoff-check:
+	@failed=""; \
+	for name in abstract-check $(addprefix load-,$(HANDOFF_RUNS)); do \
+	    $(MAKE) --no-print-directory handoff-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "HANDOFF CHECKS PASS"
+
+handoff-load-%: $(HANDOFF_VIEWS) $(HANDOFF_LIBERTY)/$$(call run_corner,$$*).done
+	@mkdir -p $(HANDOFF_CHECKS)
+	@CHECK_MODE=$(call run_mode,$*) CHECK_CORNER=$(call run_corner,$*) \
+	CHECK_SDC=$(subst MODE,$(call run_mode,$*),$(HANDOFF_CHECK_SDC)) CHECK_NETLIST=$(HANDOFF_BUILD)/$(DESIGN_TOP).v \
+	CHECK_SPEF=$(HANDOFF_SPEF) CHECK_TOP=$(DESIGN_TOP) CHECK_LIBERTY_DIR=$(HANDOFF_LIBERTY) \
+	CHECK_REPORT=$(HANDOFF_SIGNOFF) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE) \
+	sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/load_check.tcl \
+	    > $(HANDOFF_CHECKS)/load_$*.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL)' $(HANDOFF_CHECKS)/load_$*.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(HANDOFF_CHECKS)/load_$*.log; then \
+	    tail -n 5 $(HANDOFF_CHECKS)/load_$*.log; echo "FAIL load $* (log $(HANDOFF_CHECKS)/load_$*.log)"; exit 1; \
+	fi
+
+handoff-abstract-check: $(HANDOFF_CHECK_LEF)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@CHECK_TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef CHECK_LEF=$(HANDOFF_CHECK_LEF) CHECK_TOP=$(DESIGN_TOP) \
+	CHECK_PIN_EDGES="$(HANDOFF_PIN_EDGES)" CHECK_LAYERS="$(HANDOFF_LAYERS)" CHECK_SUPPLY_LAYER=$(HANDOFF_SUPPLY) \
+	$(HANDOFF_OPENROAD) scripts/handoff/check_abstract.tcl > $(HANDOFF_CHECKS)/abstract.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL)' $(HANDOFF_CHECKS)/abstract.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(HANDOFF_CHECKS)/abstract.log; then \
+	    tail -n 5 $(HANDOFF_CHECKS)/abstract.log; echo "FAIL abstract (log $(HANDOFF_CHECKS)/abstract.log)"; exit 1; \
+	fi
+
+handoff-faults: $(HANDOFF_VIEWS)
+	bash tests/cases/handoff_faults.sh $(HANDOFF_BUILD) $(HANDOFF_SIGNOFF)
