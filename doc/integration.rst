@@ -9,25 +9,158 @@ straps. These notes give what chip integration needs beyond the interface descri
 1. Views
 ========
 
-The hand-off views are built by ``make handoff`` into ``build/handoff/``, as listed in the following table.
+The hand-off set is built by ``make handoff`` into ``build/handoff/`` from the final database. It contains
+the views, reports and scripts in the following table, and ``MANIFEST.txt``, which gives each file's size and
+md5 sum, the stage that made it and the commit and tree state at that time.
 
-=================== =========================================================================
-View                Content
-=================== =========================================================================
-saida_pdet.gds      routed layout merged with the kit's cells, nothing on M8, M9, V7 or V8
-saida_pdet.lef      abstract with pins on the edges and the M7 supply straps as pins
-saida_pdet_SS.lib   timing view at SS, written in a session of its own
-saida_pdet_FF.lib   timing view at FF, written in a session of its own
-saida_pdet_TT.lib   timing view at TT, written in a session of its own
-saida_pdet.v        final netlist with scan stitched
-saida_pdet.spef     extracted parasitics, one set of rules for every corner
-saida_pdet_*.sdc    constraints per mode (func, shift)
-=================== =========================================================================
+=============================== ==================================================================================
+File                            Content
+=============================== ==================================================================================
+saida_pdet.gds                  routed layout merged with the kit's cells, nothing on M8, M9, V7 or V8
+saida_pdet.lef                  abstract with pins on their edges, the M7 supply straps as pins, M1-M7 obstructed
+saida_pdet.v                    final netlist with the scan chains stitched
+saida_pdet.spef                 extracted parasitics, one set of rules for every corner
+saida_pdet_func.sdc             functional constraints, stand-alone
+saida_pdet_shift.sdc            scan shift constraints, stand-alone
+saida_pdet_func_SS.lib          timing view of the functional mode at SS (also TT and FF)
+saida_pdet_shift_SS.lib         timing view of scan shift at SS (also FF)
+saida_pdet_references.txt       reference register and clock arrival per clock and corner (section 2.2)
+timing/MODE_CORNER.rpt          timing report of each mode and corner
+ir/saida_pdet.ir.rpt            static IR drop of each rail with its power inputs
+reduce_stack.tcl                set-up script of the M1-M7 stack
+clock_gate_liberty.tcl          set-up script of the clock gate views for OpenSTA (section 2.4)
+=============================== ==================================================================================
 
-The timing views are written from an SDC without the port driving cells, because a timing model would
-otherwise count the driver into every arc.
+The parasitics are extracted by OpenRCX with the reduced stack's rules, as at sign-off. The router's own
+extraction gives about 5% more wire capacitance (164.7 pF against 156.3 pF) and is not used for the hand-off.
+Each timing view is written in a session of its own, from the mode's constraints without the input driving
+cells, because a timing model would otherwise count the driver into every arc. The shift views hold
+``scan_en`` and ``test_mode`` at 1 and both resets released. They time ``scan_in`` against the clock of its
+chain and ``scan_out`` from it, and they keep the functional inputs' checks, which sign-off also times in
+shift. Shift has views at SS and FF only, the corners at which sign-off times it.
 
-2. Pins and edges
+Each timing report gives the worst slacks, the worst setup and hold path of each path group, the clock
+latency and skew of each clock, the register arrivals from which the port budgets count, and the worst
+paths from every data input and to every output. The reports are made by OpenSTA in OpenROAD from the final
+DEF and the delivered SPEF, with the project's constraints.
+
+The IR report takes the cell and macro power from Liberty at TT and adds 3 mW to each 256x256 bank and
+1.5 mW to each 64x256 macro. Each rail is fed over its M7 straps. The fakeram Liberty exists at the typical
+corner only and the cell power comes from the timer's default activity, so every figure of the report is an
+estimate. On the layout of run r08 it gives 184 mW and a worst drop of 2.68% on VDD and 2.38% on VSS,
+both in the center column below the two 64x256 macros, near (351, 42) um. Sign-off, which takes the
+activity of the workload run (95 mW), finds 0.44%. The default activity gives the combinational logic
+64.5 mW against 8.7 mW in the workload, so the report's figure is the upper of the two.
+
+``reduce_stack.tcl`` writes the technology LEF, layer resistances, track script and extraction rules of the
+M1-M7 stack from the installed kit, and changes nothing else. An integrator runs it once before reading the
+abstract or the SPEF:
+
+.. code-block:: sh
+
+   tclsh reduce_stack.tcl $FLOW_HOME/platforms/asap7 OUT_DIR
+
+2. Timing
+=========
+
+The block is signed off in the functional mode at SS, TT and FF and in scan shift at SS and FF. The
+figures of this section come from ``make handoff`` and ``make handoff-check`` on the routed layout of run
+r08, compared with that run's sign-off report.
+
+2.1 Port budgets
+----------------
+
+The port delays of the delivered constraints are given in the following table, in ps. In scan shift the
+functional ports keep their budgets and the scan ports are added.
+
+============================================== ====== ======== ====== ============ ============
+Ports                                          Edge   Clock    Mode   Input delay  Output delay
+============================================== ====== ======== ====== ============ ============
+``ant*``                                       south  clk_core both   0 to 360     none
+``pkt_data*``, ``pkt_valid``, ``rpt_ready``    north  clk_link both   0 to 800     none
+``pkt_ready``, ``rpt_data*``, ``rpt_valid``    north  clk_link both   none         0 to 720
+``scan_in[6:0]``, ``scan_out[6:0]``            west   clk_core shift  0 to 4000    0 to 4000
+``scan_in[7]``, ``scan_out[7]``                west   clk_link shift  0 to 4000    0 to 4000
+============================================== ====== ======== ====== ============ ============
+
+Each budget counts from the clock edge as it arrives at the block's registers, not from the edge at the
+clock port. An input delay of 360 ps therefore means that the lane data settles 360 ps after the clk_core
+edge reaches the registers, which is 806 ps after it enters ``clk_core`` at SS. The integrator adds the
+latency of section 2.2 of the corner to every budget when the block's ports are timed against the clock at
+its pins.
+
+2.2 Reference and clock latencies
+---------------------------------
+
+Sign-off measures the budgets from the mean clock arrival of each clock's rising-edge registers, macros
+left out, and picks at each corner the register nearest that mean. The delivered constraints name one
+register per clock for every corner instead, the one whose largest distance from the mean over SS, TT and
+FF is least, as a plain ``-reference_pin``:
+
+=========== ===================================================================
+Clock       Reference pin
+=========== ===================================================================
+clk_core    ``u_lane_aligner.gen_lane[1].gen_entry[0].entry[10]$_DFF_P_/CLK``
+clk_link    ``u_packet_fifo.gen_entry[0].entry[32]$_DFF_P_/CLK``
+=========== ===================================================================
+
+The register arrivals, midway between early and late, are given in the following table in ps. The
+reference stands within 0.06 ps of the mean at every corner. ``make handoff`` chooses the reference
+afresh from the final layout and writes it to ``saida_pdet_references.txt``.
+
+======== ====== ========== ========== ========== ============
+Clock    Corner Earliest   Mean       Latest     Reference
+======== ====== ========== ========== ========== ============
+clk_core SS     433.8      445.9      462.8      445.9
+clk_core TT     337.1      346.2      362.9      346.2
+clk_core FF     279.4      289.1      306.5      289.1
+clk_link SS     318.9      326.5      329.5      326.5
+clk_link TT     251.4      256.5      260.2      256.5
+clk_link FF     211.3      216.0      220.5      216.1
+======== ====== ========== ========== ========== ============
+
+2.3 Slacks
+----------
+
+Each delivered constraint file is loaded by ``make handoff-check`` in a fresh OpenSTA session for each
+corner, with only the delivered netlist and SPEF, the kit's Liberty (with the clock gate copies of section
+2.4) and the macros' Liberty. The worst slacks must stand within 2 ps of the sign-off run's, whose
+``report.json`` is named by the make variable ``HANDOFF_SIGNOFF`` (default
+``build/signoff/saida_pdet/report.json``). The check fails if that report is missing. The results are given
+in the following table in ps.
+
+====== ====== ============== ============== ============= ============= ==========
+Mode   Corner Setup sign-off Setup loaded   Hold sign-off Hold loaded   Apart
+====== ====== ============== ============== ============= ============= ==========
+func   SS     27.76          27.76          29.75         29.75         0.00
+func   TT     192.74         192.74         14.19         14.08         0.10
+func   FF     241.76         241.76         0.01          -0.12         0.13
+shift  SS     5040.62        5041.12        29.75         29.75         0.50
+shift  FF     5460.69        5460.76        0.01          -0.12         0.13
+====== ====== ============== ============== ============= ============= ==========
+
+The differences come from the fixed reference, which stands a fraction of a ps from the register that
+sign-off picks at each corner. The worst hold path at FF is the antenna lane input ``ant7_tag[8]``, whose
+slack is 0.01 ps at sign-off and -0.12 ps with the delivered reference. The lane inputs therefore have no
+hold margin at FF, and the FFT engines must hold their outputs until the clock edge has reached the block's
+registers.
+
+2.4 Loading the constraints
+---------------------------
+
+The constraints set propagated clocks and are written for a routed block. Sign-off also counts recovery,
+removal and clock gating checks, so the load check turns on OpenSTA's ``sta_recovery_removal_checks_enabled``
+and ``sta_gated_clock_checks_enabled``. The kit's clock gates carry a condition on the arc that passes the
+clock. With ``scan_en`` held at 1, OpenSTA then times none of the registers behind them (12,080 of the
+14,841 clk_core registers and 364 of the 459 clk_link registers). ``clock_gate_liberty.tcl`` writes copies of
+the kit's sequential Liberty without that condition, and the timing reports and the load check read them in
+both modes:
+
+.. code-block:: sh
+
+   tclsh clock_gate_liberty.tcl OUT_DIR $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_SS_*.lib
+
+3. Pins and edges
 =================
 
 The antenna lanes enter on the south edge in lane order, lane 0 at the west end, each lane's 33 pins within
@@ -35,7 +168,7 @@ its eighth of the edge, so that each FFT engine meets its lane. The link pins st
 the center column. Clocks, resets and scan stand at the middle of the west edge. Every input drives a
 register and every output is driven by a register within about 20 um of its pin.
 
-3. Clocks and resets
+4. Clocks and resets
 ====================
 
 clk_core and clk_link are asynchronous and need no fixed phase. Each reset is asserted asynchronously and
@@ -43,7 +176,7 @@ must be held low for at least 8 cycles of the slower clock of the mode (12.8 ns 
 shift). The resets may be released in any order. After the core reset the block clears its memories for
 256 clk_core cycles and raises pkt_ready when it is done.
 
-4. Start-up sequence
+5. Start-up sequence
 ====================
 
 A stream is configured before its bursts arrive:
@@ -53,7 +186,7 @@ A stream is configured before its bursts arrive:
 2. clear the stream's contexts if they were used before
 3. request a status report and wait for it, which shows that both have taken effect
 
-5. Test
+6. Test
 =======
 
 Scan uses eight chains, scan_in[k] to scan_out[k]. Chains 0 to 6 hold the clk_core registers and chain 7
@@ -64,7 +197,7 @@ synchronizers, first stages of synchronizers and the asynchronously cleared hand
 chains. Both resets must stay released while scan_en is high, because test_mode routes them straight to the
 reset nets and the shift constraints assume them constant.
 
-6. Power
+7. Power
 ========
 
 The M7 straps are the supply pins. The block's static drop is budgeted at 3% of the supply on each rail,
