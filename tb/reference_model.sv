@@ -20,6 +20,8 @@ package saida_pdet_model_pkg;
   localparam int COLLISION_DISTANCE = 13;
   localparam int WRITE_LATENCY      = 14;
   localparam int QUIET_CYCLES       = 8;
+  localparam int WRITE_BACK_DELAY   = 10;
+  localparam int CONFIG_ARRIVAL     = 16;
   localparam longint METRIC_MAX     = 64'hFF_FFFF;
 
   // ---------------------------------------------------------------------------
@@ -58,9 +60,23 @@ package saida_pdet_model_pkg;
     longint cycle;
     longint issued;
     longint holds;
+    longint config_holds;
+    longint config_events;
+    longint port_episodes;
     longint overflows;
     longint mismatches;
   } snapshot_t;
+
+  typedef struct {
+    longint cycle;
+    int     entry;
+  } run_end_t;
+
+  typedef struct {
+    longint accepted;
+    int     entry;
+    entry_t value;
+  } timed_write_t;
 
   typedef struct {
     bit [11:0]  tag;
@@ -455,16 +471,26 @@ package saida_pdet_model_pkg;
 
     bit         history_valid [16];
     bit [3:0]   history_bank  [16];
-    longint     run_ends      [$];
-    int         floors_waiting;
+    run_end_t   run_ends      [$];
+    int         floors_waiting [$];
     bit         read_captured;
+    bit         port_free;
+    longint     config_last;
+    longint     port_last;
+    bit         config_waiting [ENTRIES];
+    int         config_early   [ENTRIES];
     bit         last_issue;
     longint     last_cycle;
     bit [11:0]  last_tag;
 
     longint     holds;
+    longint     port_holds;
+    longint     port_episodes;
+    longint     config_holds;
+    longint     config_events;
     longint     overflows;
     longint     mismatches;
+    bit [11:0]  port_hold_tags [$];
 
     bit         issue_valid;
     bit [11:0]  issue_tag;
@@ -483,15 +509,40 @@ package saida_pdet_model_pkg;
         prev_valid[l] = 0;
       foreach (history_valid[i])
         history_valid[i] = 0;
+      foreach (config_waiting[e]) begin
+        config_waiting[e] = 0;
+        config_early[e] = 0;
+      end
       enabled = 0;
       quiet = 0;
       holds = 0;
+      port_holds = 0;
+      port_episodes = 0;
+      config_holds = 0;
+      config_events = 0;
+      config_last = -10;
+      port_last = -10;
       overflows = 0;
       mismatches = 0;
       last_issue = 0;
       run_ends.delete();
-      floors_waiting = 0;
+      floors_waiting.delete();
+      port_hold_tags.delete();
       read_captured = 0;
+      port_free = 1;
+    endfunction
+
+    // No run of the entry is open and its floor write-back has been written
+    function bit entry_settled(int entry, longint cycle);
+      if (last_issue && last_cycle == cycle && last_tag[11:6] == entry)
+        return 0;
+      foreach (run_ends[i])
+        if (run_ends[i].entry == entry)
+          return 0;
+      foreach (floors_waiting[i])
+        if (floors_waiting[i] == entry)
+          return 0;
+      return 1;
     endfunction
 
     function void flush();
@@ -519,7 +570,12 @@ package saida_pdet_model_pkg;
       bit         overflow;
       bit         any_start;
       bit         run_start;
-      int         produced;
+      bit         collision;
+      bit         port_full;
+      bit         read_now;
+      bit         written;
+      bit         config_held = config_last == cycle - 1;
+      int         produced [$];
       int         slot;
 
       foreach (arriving[l])
@@ -531,11 +587,8 @@ package saida_pdet_model_pkg;
 
       // Floor write-backs are produced 10 cycles after a run's last bin and wait for a cycle in which
       // the table's port captures no run read.
-      produced = 0;
-      while (run_ends.size() > 0 && run_ends[0] + 10 <= cycle) begin
-        void'(run_ends.pop_front());
-        produced++;
-      end
+      while (run_ends.size() > 0 && run_ends[0].cycle + WRITE_BACK_DELAY <= cycle)
+        produced.push_back(run_ends.pop_front().entry);
 
       // Issue from the heads as they stood before this edge
       foreach (fifo[l])
@@ -553,17 +606,32 @@ package saida_pdet_model_pkg;
             equal = 0;
         run_start = !(last_issue && last_cycle == cycle - 1 && fifo[0][0].tag == 12'(last_tag + 1) &&
                       fifo[0][0].tag[11:6] == last_tag[11:6]);
-        if (equal && run_start && floors_waiting + produced >= 2)
-          faults.push_back($sformatf("two floor write-backs wait at the run start at cycle %0d", cycle));
         if (!equal) begin
           mismatches++;
           flush_now = 1;
         end else begin
           slot = int'((cycle - COLLISION_DISTANCE) % 16);
-          hold = history_valid[slot] && history_bank[slot] == fifo[0][0].tag[3:0];
-          if (hold) begin
+          collision = history_valid[slot] && history_bank[slot] == fifo[0][0].tag[3:0];
+          port_full = run_start && floors_waiting.size() + produced.size() >= 2;
+          hold = collision || port_full || (run_start && config_waiting[fifo[0][0].tag[11:6]]);
+          if (collision || port_full) begin
             holds++;
+            if (!collision) begin
+              if (port_last != cycle - 1)
+                port_episodes++;
+              port_last = cycle;
+              port_holds++;
+              port_hold_tags.push_back(fifo[0][0].tag);
+            end
+          end else if (hold) begin
+            if (!config_held)
+              config_events++;
+            config_holds++;
+            config_last = cycle;
           end else begin
+            if (run_start && config_early[fifo[0][0].tag[11:6]] > 0)
+              faults.push_back($sformatf("tag %03h starts a run while a write to its entry crosses the link",
+                                         fifo[0][0].tag));
             issue_valid = 1;
             issue_tag = fifo[0][0].tag;
             foreach (fifo[l]) begin
@@ -577,23 +645,30 @@ package saida_pdet_model_pkg;
       history_valid[slot] = issue_valid;
       history_bank[slot] = issue_tag[3:0];
 
-      // Runs that ended, and the table's port
-      floors_waiting += produced;
-      if (!read_captured && floors_waiting > 0)
-        floors_waiting--;
+      // Runs that ended, and the table's port. A configuration write takes only a cycle with neither a
+      // read nor a write-back, and none waiting.
+      foreach (produced[i])
+        floors_waiting.push_back(produced[i]);
+      read_now = read_captured;
+      written = 0;
+      if (!read_now && floors_waiting.size() > 0) begin
+        void'(floors_waiting.pop_front());
+        written = 1;
+      end
+      port_free = !read_now && !written && floors_waiting.size() == 0;
       read_captured = 0;
       if (issue_valid) begin
         if (!(last_issue && last_cycle == cycle - 1 && issue_tag == 12'(last_tag + 1) &&
               issue_tag[11:6] == last_tag[11:6])) begin
           if (last_issue && last_cycle == cycle - 1)
-            run_ends.push_back(last_cycle);
+            run_ends.push_back('{last_cycle, int'(last_tag[11:6])});
           read_captured = 1;
         end
         last_issue = 1;
         last_cycle = cycle;
         last_tag = issue_tag;
       end else if (last_issue && last_cycle == cycle - 1) begin
-        run_ends.push_back(last_cycle);
+        run_ends.push_back('{last_cycle, int'(last_tag[11:6])});
       end
 
       // Admission and writes at the FIFO inputs. A FIFO that holds 16 bins before the edge is full,
@@ -647,6 +722,7 @@ package saida_pdet_model_pkg;
     detector_model detector;
     snapshot_t     history [$];
     string         faults  [$];
+    timed_write_t  writes  [$];
 
     longint        sweep_start;
     longint        sweep_end;
@@ -665,6 +741,7 @@ package saida_pdet_model_pkg;
       aligner.reset();
       detector.reset();
       history.delete();
+      writes.delete();
       sweeping = 0;
       sweep_end = -1;
       quiet_from = -1;
@@ -685,15 +762,45 @@ package saida_pdet_model_pkg;
       s.cycle = cycle;
       s.issued = detector.issued;
       s.holds = aligner.holds;
+      s.config_holds = aligner.config_holds;
+      s.config_events = aligner.config_events;
+      s.port_episodes = aligner.port_episodes;
       s.overflows = aligner.overflows;
       s.mismatches = aligner.mismatches;
       if (history.size() > 0) begin
         snapshot_t last = history[$];
-        if (last.issued == s.issued && last.holds == s.holds && last.overflows == s.overflows &&
-            last.mismatches == s.mismatches)
+        if (last.issued == s.issued && last.holds == s.holds && last.config_holds == s.config_holds &&
+            last.port_episodes == s.port_episodes &&
+            last.overflows == s.overflows && last.mismatches == s.mismatches)
           return;
       end
       history.push_back(s);
+    endfunction
+
+    // A stream write accepted on the link after this core edge. The bench keeps every run start of
+    // the entry out of the next CONFIG_ARRIVAL cycles, by which the write is taken to wait in the core.
+    function void write_accepted(longint cycle, int entry, entry_t value);
+      writes.push_back('{cycle, entry, value});
+      aligner.config_early[entry]++;
+    endfunction
+
+    // Waiting writes hold the run starts of their entries and take effect one at a time, in order,
+    // after the entry's open run and its floor write-back, in a free cycle of the table's port.
+    function void configure(longint cycle);
+      foreach (aligner.config_waiting[e])
+        aligner.config_waiting[e] = 0;
+      if (writes.size() > 0 && cycle >= writes[0].accepted + CONFIG_ARRIVAL && aligner.port_free &&
+          aligner.entry_settled(writes[0].entry, cycle)) begin
+        timed_write_t w = writes.pop_front();
+        detector.stream_write(w.entry, w.value);
+      end
+      foreach (writes[i]) begin
+        if (cycle + 1 >= writes[i].accepted + CONFIG_ARRIVAL) begin
+          aligner.config_waiting[writes[i].entry] = 1;
+          if (cycle + 1 == writes[i].accepted + CONFIG_ARRIVAL)
+            aligner.config_early[writes[i].entry]--;
+        end
+      end
     endfunction
 
     function void step(longint cycle, lane_word_t sample [ANTENNAS]);
@@ -709,6 +816,7 @@ package saida_pdet_model_pkg;
       if (aligner.issue_valid)
         detector.issue(aligner.issue_tag, aligner.issue_bins, cycle);
       detector.tick(cycle);
+      configure(cycle);
       record(cycle);
       while (aligner.faults.size() > 0)
         faults.push_back(aligner.faults.pop_front());
@@ -725,13 +833,26 @@ package saida_pdet_model_pkg;
           continue;
         if (history[i].cycle > to_cycle)
           break;
-        if (history[i].issued[31:0] == issued[31:0] &&
-            clamp(history[i].holds, 0, 65535) == holds &&
+        if (history[i].issued[31:0] == issued[31:0] && holds_match(history[i], holds) &&
             clamp(history[i].overflows, 0, 65535) == overflows &&
             clamp(history[i].mismatches, 0, 65535) == mismatches)
           return 1;
       end
       return 0;
+    endfunction
+
+    // Cycles that a waiting stream write holds may be counted or not. The model takes the write in the
+    // first cycle that the table's port allows, and the core may take it up to four cycles later. A
+    // table port hold lasts while two write-backs wait, and whether the one written in the cycle of the
+    // head still counts is not fixed, so each run of such holds may end a cycle early.
+    function bit holds_match(snapshot_t s, longint holds);
+      longint low = s.holds - s.port_episodes;
+      longint high = s.holds;
+      if (holds >= clamp(low, 0, 65535) && holds <= clamp(high, 0, 65535))
+        return 1;
+      low += s.config_holds;
+      high += s.config_holds + 4 * s.config_events;
+      return holds >= clamp(low, 0, 65535) && holds <= clamp(high, 0, 65535);
     endfunction
 
     // Drops history older than the oldest open request
