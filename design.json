@@ -64,17 +64,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=skew +seed=2",
-      "+test=mismatch +seed=3",
+      "+test=skew,mismatch +seed=2",
       "+test=clears +seed=4",
       "+test=cut +seed=5",
-      "+test=boundary +seed=6",
-      "+test=offset +seed=7",
+      "+test=boundary,offset +seed=6",
       "+test=report_full +seed=8",
       "+test=config +seed=9",
       "+test=random +seed=10",
-      "+test=resets_packet +seed=11",
-      "+test=resets_report +seed=12"
+      "+test=resets_packet,resets_report +seed=11",
+      "+test=meetings +seed=13",
+      "+test=saturation +seed=14",
+      "+test=resets_crossing +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -405,6 +405,7 @@ module saida_pdet_tb;
     int     kind;
     longint index;
     bit     busy;
+    bit     timed;
     int     entry;
     entry_t value;
     int     first;
@@ -416,7 +417,12 @@ module saida_pdet_tb;
   longint          packets_taken   = 0;
   status_request_t status_requests [$];
   longint          status_done     = -1;
+  longint          status_cycle    [longint];
   pending_t        pending         [$];
+
+  function automatic longint status_requests_cycle(longint index);
+    return status_cycle.exists(index) ? status_cycle[index] : core_cycle;
+  endfunction
 
   task automatic send_packet(bit [63:0] word, output longint index);
     index = packets_pushed;
@@ -429,14 +435,16 @@ module saida_pdet_tb;
     send_packet(word, index);
   endtask
 
-  // A write during a run of its entry is allowed when the next run starts after the sync.
+  // A write during a run of its entry is allowed when the next run starts after the sync. A timed write
+  // goes to the model when the link accepts it, and the model holds the entry's runs until it applies.
   task automatic stream_write(int entry, longint floor, int t_acq, int t_trk, int p_confirm, int length,
-                              bit enable, bit during_run = 0);
+                              bit enable, bit during_run = 0, bit timed = 0);
     pending_t p;
     p.kind = 1;
     p.entry = entry;
     p.value = '{floor & 64'hFF_FFFF, t_acq & 255, t_trk & 255, p_confirm & 15, length & 15, enable};
-    p.busy = !during_run;
+    p.busy = !during_run && !timed;
+    p.timed = timed;
     model.detector.entry_busy[entry] = p.busy;
     send_packet(stream_write_word(entry, floor, t_acq, t_trk, p_confirm, length, enable), p.index);
     pending.push_back(p);
@@ -451,6 +459,7 @@ module saida_pdet_tb;
   task automatic clear_range(int first, int last);
     pending_t p;
     p.kind = 2;
+    p.timed = 0;
     p.first = first;
     p.last = last;
     for (int t = first; t <= last; t++)
@@ -471,8 +480,13 @@ module saida_pdet_tb;
         return;
       end
     end
+    if (model.writes.size() > 0 && model.writes[0].accepted < status_requests_cycle(index))
+      fail($sformatf("the model still holds a write to entry %0d that the status report shows applied",
+                     model.writes[0].entry));
     while (pending.size() > 0 && pending[0].index < index) begin
       pending_t p = pending.pop_front();
+      if (p.kind == 1 && p.timed)
+        continue;
       if (p.kind == 1)
         model.detector.stream_write(p.entry, p.value);
       else
@@ -499,6 +513,9 @@ module saida_pdet_tb;
   // Link monitor and report checks
   // ---------------------------------------------------------------------------
 
+  bit         ready_before   = 0;
+  longint     ready_rises    = 0;
+  longint     rise_taken     = -1;
   int         ready_mode     = 0;
   int         ready_percent  = 70;
   bit         ready_manual   = 1'b0;
@@ -573,7 +590,7 @@ module saida_pdet_tb;
   function automatic void check_status(bit [127:0] word);
     int found = -1;
     for (int i = 0; i < status_requests.size(); i++) begin
-      if (word[123:96] == 0 && word[15:0] == drop_count[15:0] &&
+      if (word[123:96] == 0 && word[15:0] == clamp(drop_count, 0, 65535) &&
           model.counters_seen(status_requests[i].cycle - 2, core_cycle, word[95:64], word[31:16],
                               word[63:48], word[47:32])) begin
         found = i;
@@ -584,8 +601,9 @@ module saida_pdet_tb;
     end
     if (found < 0) begin
       snapshot_t now = model.history[$];
-      fail($sformatf("report %s, model now bins %0d overflows %0d mismatches %0d holds %0d dropped %0d",
-                     describe(word), now.issued, now.overflows, now.mismatches, now.holds, drop_count));
+      fail($sformatf("report %s, model now bins %0d overflows %0d mismatches %0d holds %0d (%0d more behind writes) dropped %0d",
+                     describe(word), now.issued, now.overflows, now.mismatches, now.holds, now.config_holds,
+                     drop_count));
       if (status_requests.size() > 0)
         void'(status_requests.pop_front());
       return;
@@ -620,12 +638,24 @@ module saida_pdet_tb;
       end
     end
 
+    // First edge with pkt_ready high after a low one, and the packet it took
+    if (pkt_ready === 1'b1 && !ready_before) begin
+      ready_rises++;
+      rise_taken = pkt_valid ? packets_taken : -1;
+    end
+    ready_before = (pkt_ready === 1'b1);
+
     // Transfers
     if (pkt_valid && pkt_ready === 1'b1) begin
       bit [63:0] word;
       word = packet_queue.pop_front();
-      if (word[63:60] == 4'd3)
+      if (word[63:60] == 4'd3) begin
         status_requests.push_back('{packets_taken, core_cycle, 1'b0});
+        status_cycle[packets_taken] = core_cycle;
+      end
+      foreach (pending[i])
+        if (pending[i].index == packets_taken && pending[i].timed)
+          model.write_accepted(core_cycle, pending[i].entry, pending[i].value);
       packets_taken++;
     end
     if (judging && rpt_valid === 1'b1 && rpt_ready) begin
@@ -1648,11 +1678,395 @@ module saida_pdet_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Requests that meet in mid-burst
+  // ---------------------------------------------------------------------------
+
+  // Next issue of a tag, as the model sees it
+  task automatic wait_issue(bit [11:0] tag, int timeout_cycles = 4000);
+    longint previous = model.detector.last_read[tag];
+    longint start = core_cycle;
+    while (model.detector.last_read[tag] == previous) begin
+      @(negedge clk_core);
+      if (core_cycle - start > timeout_cycles) begin
+        fail($sformatf("tag %03h not issued within %0d cycles", tag, timeout_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_taken(longint index, int timeout_cycles = 2000);
+    longint start = core_cycle;
+    while (packets_taken <= index) begin
+      @(negedge clk_core);
+      if (core_cycle - start > timeout_cycles) begin
+        fail($sformatf("packet %0d not taken within %0d cycles", index, timeout_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Bursts of one stream without a gap, then a gap
+  task automatic burst_group(int index, int count, int gap_after);
+    if (cursor < core_cycle + 24)
+      cursor = core_cycle + 24;
+    wait_until(cursor - 20);
+    repeat (count) begin
+      cursor = schedule_burst(index, cursor);
+      cursor += 1 << stream_bits[index];
+    end
+    cursor += gap_after;
+  endtask
+
+  task automatic test_meetings();
+    int     order_pair  [$] = '{1, 0};
+    int     order_three [$] = '{2, 1, 0};
+    int     write_bin   [6] = '{10, 30, 5, 20, 36, 2};
+    longint floors      [6] = '{2500, 300, 800, 1200, 700, 450};
+    int     t_acq       [6] = '{40, 90, 64, 64, 50, 64};
+    bit     enable      [6] = '{1, 1, 1, 0, 1, 1};
+    longint overflows_before;
+    longint mismatches_before;
+    bit     split_seen;
+    start_up();
+    define_stream(0, 12'h000, 6);
+    define_stream(1, 12'h080, 7);
+    define_stream(2, 12'h100, 8);
+    configure_stream(0, 600, 64, 64, 1);
+    configure_stream(1, 600, 64, 64, 2);
+    configure_stream(2, 600, 64, 56, 2);
+    sync();
+
+    // Write to entry 0 while its run is in flight. The next run would start at once, so it is held
+    // until the write has taken effect, and a burst that follows without a gap fills the FIFOs by the
+    // length of the hold. The lanes carry no skew to keep that backlog inside the FIFOs. A second
+    // write in the queue would lengthen the hold by a latency that is not specified, and could
+    // overflow them, so two writes to one entry are sent below, where no run waits.
+    random_delays(0);
+    for (int group = 0; group < 6; group++) begin
+      for (int b = 0; b < 3; b++)
+        add_packet(0, b, 1, 0, ((group + b) % 2) ? 41.0 : 20.0, 150.0);
+      burst_group(0, 3, 50);
+      wait_issue(12'(write_bin[group]));
+      stream_write(0, floors[group], t_acq[group], 64, 1, 6, enable[group], 0, 1);
+      wait_lanes_idle();
+      sync();
+    end
+    $display("stream writes during a run: %0d cycles held", model.aligner.config_holds);
+    if (model.aligner.config_holds == 0)
+      fail("no run was held behind a stream write");
+
+    // Writes to an entry whose next run starts later, under sustained bursts with skew
+    random_delays();
+    plan_packets(0, 40, 4, 2);
+    plan_packets(1, 20, 4, 2);
+    background(order_pair, core_cycle + 12 * 192);
+    for (int n = 0; n < 4; n++) begin
+      wait_issue(12'h08A);
+      stream_write(3, 500 + 150 * n, 64 - 8 * n, 64, 2, 7, 1, 0, 1);
+      wait_issue(12'h0DA);
+      stream_write(0, 400 + 200 * n, 48 + 8 * n, 64, 1, 6, 1, 0, 1);
+      wait_issue(12'h00A);
+      stream_write(2, 700 - 100 * n, 64, 48, 2, 7, 1, 0, 1);
+      sync();
+    end
+    wait_background();
+    drain();
+
+    // Clears in mid-burst: each one just after a bin of its tag was issued, while that bin's
+    // read-modify-write is in flight, so the clear must land after the write-back. The next bin of the
+    // tag comes one period of the three streams later and must see a zero context.
+    random_delays();
+    add_packet(2, 0, 90, 0, 100.0, 150.0, 0.1);
+    add_packet(2, 0, 90, 0, 180.0, 120.0, -0.2);
+    add_packet(1, 0, 90, 0, 71.0, 130.0, 0.2);
+    add_packet(0, 0, 90, 0, 20.0, 140.0);
+    background(order_three, core_cycle + 30 * 448);
+    wait_cycles(6 * 448);
+    for (int step = 0; step < 14; step++) begin
+      bit [11:0] tag = (step % 2) ? 12'h0C7 : 12'h164;
+      wait_issue(tag);
+      wait_cycles(step);
+      clear_range(tag, tag);
+      sync();
+    end
+
+    // A range around bins in flight, overlapping clears of one tag, two writes to one entry
+    wait_issue(12'h1B9);
+    clear_range(12'h1B0, 12'h1B9);
+    clear_range(12'h1B4, 12'h1B5);
+    clear_range(12'h1B4, 12'h1B4);
+    sync();
+    wait_issue(12'h00C);
+    stream_write(0, 900, 40, 64, 1, 6, 1, 0, 1);
+    stream_write(0, 650, 64, 64, 1, 6, 1, 0, 1);
+    wait_issue(12'h150);
+    stream_write(5, 350, 64, 40, 2, 8, 1, 0, 1);
+    wait_issue(12'h1C0);
+    stream_write(6, 900, 80, 80, 2, 8, 1, 0, 1);
+    sync();
+    wait_background();
+    drain();
+
+    // Table port full. Single-bin runs of other entries, one a cycle, leave their floor write-backs
+    // waiting behind the run reads. Those entries are enabled, so that each run has a floor to write.
+    // From the twelfth run start on, the head is held while write-backs are produced. After ten such
+    // runs the last bin of entry 2 and the first of entry 3 follow, the latter is held, and both
+    // become edge bins and peaks. After eleven the hold falls before entry 2's bin.
+    random_delays(0);
+    split_seen = 0;
+    configure_stream(1, 600, 64, 64, 1);
+    for (int entry = 16; entry < 48; entry++)
+      stream_write(entry, 1000, 64, 64, 1, 6, 1);
+    for (int length = 9; length < 13; length++) begin
+      longint start;
+      clear_range(12'h080, 12'h0FF);
+      sync();
+      wait_lanes_idle(60);
+      start = core_cycle + 30;
+      for (int m = 0; m < length; m++)
+        for (int l = 0; l < 8; l++)
+          schedule_lane(l, start + m, 12'(64 * (16 + m % 32) + m % 16), '0);
+      cursor = start + length;
+      forced_bins[63] = flat_bin(300);
+      forced_bins[64] = flat_bin(250);
+      cut_burst(1, 65, 60, 63);
+      forced_bins.delete();
+      wait_lanes_idle(60);
+      foreach (model.aligner.port_hold_tags[i])
+        if (model.aligner.port_hold_tags[i] == 12'h0C0)
+          split_seen = 1;
+      model.aligner.port_hold_tags.delete();
+    end
+    sync();
+    $display("table port holds: %0d", model.aligner.port_holds);
+    if (!split_seen)
+      fail("no table port hold fell between the entries of stream 0x080");
+
+    // FIFO of 16 bins full when its head leaves at the same edge, alone and with a mismatch
+    overflows_before = model.aligner.overflows;
+    mismatches_before = model.aligner.mismatches;
+    random_delays(0);
+    extra_delay[7] = 15;
+    event_burst(0, 40);
+    random_delays(0);
+    extra_delay[7] = 15;
+    tag_offset[7] = 64;
+    event_burst(0, 40);
+    random_delays(0);
+    burst_group(0, 2, 0);
+    wait_lanes_idle();
+    sync();
+    $display("counters: holds %0d overflows %0d mismatches %0d", model.aligner.holds, model.aligner.overflows,
+             model.aligner.mismatches);
+    if (model.aligner.overflows - overflows_before != 2 || model.aligner.mismatches - mismatches_before != 1)
+      fail("the full FIFO cases did not give two overflows and one mismatch in the model");
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter saturation
+  // ---------------------------------------------------------------------------
+
+  // Dropped reports past 65535. With a floor of 0 every non-zero metric is a hit, so a burst with
+  // every other bin at a flat level gives 32 peaks, and the next burst moves them to the other bins
+  // while the first ones fall back to a count of 0. With rpt_ready low all but the first reports are
+  // dropped. The hold count saturates in the cut run. Bins combined wraps at 2^32, which is not
+  // reached. Overflows and mismatches each cost a flush and eight quiet cycles, so 65,536 of either
+  // would take over 650,000 cycles and are not driven here.
+  task automatic test_saturation();
+    localparam int BURSTS = 2060;
+    longint start;
+    start_up();
+    define_stream(0, 12'h000, 6);
+    stream_write(0, 0, 64, 64, 1, 6, 1);
+    sync();
+    random_delays();
+    ready_mode = 2;
+    drops_allowed = 1;
+    start = core_cycle + 40;
+    for (int b = 0; b < BURSTS; b++) begin
+      if (b % 4 == 0)
+        wait_until(start + 64 * b - 200);
+      for (int j = 0; j < 64; j++) begin
+        bit [159:0] samples = (j % 2 == b % 2) ? flat_bin(200) : '0;
+        for (int l = 0; l < 8; l++)
+          schedule_lane(l, start + 64 * b + j + lane_delay[l], 12'(j), samples[20 * l +: 20]);
+      end
+    end
+    wait_lanes_idle(200);
+    ready_mode = 0;
+    wait_cycles(600);
+    foreach (expected[i])
+      if (expected[i].kind == REQUIRED)
+        drop_count++;
+    expected.delete();
+    drops_allowed = 0;
+    $display("reports: %0d delivered, %0d dropped", detections, drop_count);
+    if (drop_count <= 65535)
+      fail($sformatf("only %0d reports dropped", drop_count));
+    sync();
+    send(status_word());
+    sync();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets at their minimum length across the clock crossings
+  // ---------------------------------------------------------------------------
+
+  // Both resets fall together or one alone, for exactly 12.8 ns. A packet is offered from inside the
+  // reset, so the first cycle in which pkt_ready is high again takes it or one queued before it.
+  task automatic reset_with_access(bit core, bit link, bit [63:0] access, output longint index);
+    longint rises;
+    longint oldest;
+    if (core)
+      rst_core_n = 1'b0;
+    if (link)
+      rst_link_n = 1'b0;
+    rises = ready_rises;
+    #0.4;
+    oldest = packets_taken;
+    send_packet(access, index);
+    #12.4;
+    if (core)
+      rst_core_n = 1'b1;
+    if (link)
+      rst_link_n = 1'b1;
+    wait_taken(index, 600);
+    if (ready_rises != rises + 1 || rise_taken != oldest)
+      fail($sformatf("packet %0d not taken at the first edge with pkt_ready high after the reset", oldest));
+  endtask
+
+  // Entries 20 and 21 after a reset: both enabled and seen through a detection each
+  task automatic check_entries(int step);
+    int order_late [$] = '{2, 3};
+    add_packet(2, 0, 2, 0, real'(10 + step), 200.0);
+    add_packet(3, 0, 2, 0, real'(30 + step), 200.0);
+    traffic(order_late, core_cycle + 300);
+    wait_lanes_idle();
+  endtask
+
+  task automatic test_resets_crossing();
+    int order [$] = '{0, 1};
+    start_up(12.8, 0);
+    define_stream(0, 12'h000, 6);
+    define_stream(1, 12'h040, 6);
+    define_stream(2, 12'h500, 6);
+    define_stream(3, 12'h540, 6);
+
+    // Packet crossing: a stream write taken by the link, then a reset in each core cycle after it
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < 12; step++) begin
+        bit     core = (kind != 1);
+        bit     link = (kind != 0);
+        longint index;
+        reset_streams();
+        tone_bursts(0, 2, 3);
+        tone_bursts(1, 2, 3);
+        background(order, core_cycle + 160);
+        wait_cycles(60);
+        stream_write(20, 300 + 40 * step, 64, 64, 1, 6, 1);
+        wait_taken(packets_pushed - 1);
+        #(0.15 + 0.909 * step + 0.07 * kind);
+        $display("%0.1f ns: core reset %0b, link reset %0b, %0d cycles into a packet crossing", $realtime,
+                 core, link, step);
+        reset_with_access(core, link, stream_write_word(21, 500 + 20 * step, 64, 64, 1, 6, 1), index);
+        pending.push_back('{1, index, 0, 0, 21, '{500 + 20 * step, 64, 64, 1, 6, 1}, 0, 0});
+        wait_background();
+        after_reset(core);
+
+        // A link reset may drop the write or not, so it is sent again. A core reset drops it.
+        if (link && !core)
+          stream_write(20, 300 + 40 * step, 64, 64, 1, 6, 1);
+        else
+          stream_write(20, 700, 64, 64, 1, 6, 1);
+        sync();
+        check_entries(step);
+      end
+
+    // Report crossing: a detection report enters the buffer, then a reset in each core cycle after it
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < 12; step++) begin
+        bit     core = (kind != 1);
+        bit     link = (kind != 0);
+        int     order_one [$] = '{0};
+        longint index;
+        longint give_up;
+        reset_streams();
+        clear_range(12'h000, 12'h03F);
+        sync();
+        ready_mode = (step % 3 == 2) ? 1 : 0;
+        ready_percent = 50;
+        tone_bursts(0, 1, 2);
+        traffic(order_one, core_cycle + 60);
+        give_up = core_cycle + 200;
+        while (expected.size() == 0 && core_cycle < give_up)
+          @(negedge clk_core);
+        if (expected.size() == 0) begin
+          fail("no detection from two tones");
+          break;
+        end
+        wait_until(expected[0].cycle + 1 + step);
+        #(0.1 + 0.06 * kind);
+        $display("%0.1f ns: core reset %0b, link reset %0b, %0d cycles after a report entered the buffer",
+                 $realtime, core, link, step);
+        reset_with_access(core, link, status_word(), index);
+        ready_mode = 0;
+        wait_cycles(40);
+        after_reset(core);
+        drain();
+      end
+
+    // Random state: skewed and cut bursts, random rpt_ready, packets and reports in flight. No status
+    // request is sent before the reset, since one that a link reset drops could not be told from the
+    // next one while the counters stand still.
+    for (int n = 0; n < 9; n++) begin
+      bit     core = (n % 3 != 1);
+      bit     link = (n % 3 != 0);
+      longint index;
+      reset_streams();
+      random_delays();
+      ready_mode = 1;
+      ready_percent = random.range(20, 100);
+      plan_packets(0, 8, 2, 1);
+      plan_packets(1, 8, 2, 1);
+      cursor = core_cycle + 24;
+      background_busy = 1;
+      fork
+        begin
+          traffic(order, core_cycle + 150, 0, 3, 1, 30);
+          background_busy = 0;
+        end
+      join_none
+      wait_cycles(random.range(40, 140));
+      ignored_packets(random.range(0, 3));
+      stream_write(20, random.range(300, 900), 64, 64, 1, 6, 1);
+      clear_range(12'h540, 12'h57F);
+      wait_cycles(random.range(0, 12));
+      #(random.uniform() * 1.6);
+      $display("%0.1f ns: core reset %0b, link reset %0b from a random state", $realtime, core, link);
+      reset_with_access(core, link, stream_write_word(21, 800, 64, 64, 1, 6, 1), index);
+      pending.push_back('{1, index, 0, 0, 21, '{800, 64, 64, 1, 6, 1}, 0, 0});
+      wait_background();
+      wait_lanes_idle(40);
+      ready_mode = 0;
+      after_reset(core);
+      stream_write(20, 640, 64, 64, 1, 6, 1);
+      clear_range(12'h540, 12'h57F);
+      sync();
+      check_entries(n);
+      drain();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Selection
   // ---------------------------------------------------------------------------
 
   task automatic run_test(string name);
     case (name)
+      "meetings":        test_meetings();
+      "saturation":      test_saturation();
+      "resets_crossing": test_resets_crossing();
       "workload":      test_workload();
       "skew":          test_skew();
       "mismatch":      test_mismatch();
@@ -1673,20 +2087,49 @@ module saida_pdet_tb;
   // Run
   // ---------------------------------------------------------------------------
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random = new(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + test_name[0]);
-    junk = new(longint'(seed) + 77);
+  // A run may list several tests, separated by commas. Each starts from both resets with the next seed.
+  function automatic void split_tests(string list, ref string names [$]);
+    int from = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  task automatic fresh_state();
     for (int l = 0; l < 8; l++) begin
-      lane_free[l] = 0;
       lane_delay[l] = 0;
       tag_offset[l] = 0;
       extra_delay[l] = 0;
     end
-    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
-    run_test(test_name);
+    glitch_lane = -1;
+    zero_first = -1;
+    zero_last = -1;
+    forced_bins.delete();
+    ready_mode = 0;
+    drops_allowed = 0;
+    streams_ready = 0;
+    window_open = 0;
+    test_mode = 1'b0;
+  endtask
+
+  initial begin
+    string names [$];
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    for (int l = 0; l < 8; l++)
+      lane_free[l] = 0;
+    split_tests(test_name, names);
+    foreach (names[n]) begin
+      random = new(longint'(seed + n) * 1000 + longint'(names[n].len()) * 7 + names[n][0]);
+      junk = new(longint'(seed + n) + 77);
+      fresh_state();
+      $display("test %s seed %0d core period %0.3f ns", names[n], seed + n, core_period);
+      run_test(names[n]);
+    end
     if (errors == 0 && !lanes_idle())
       fail("traffic still scheduled at the end");
     $display("%0d cycles, %0d reports taken, %0d detections", core_cycle, reports_taken, detections);
@@ -1702,11 +2145,17 @@ module saida_pdet_tb;
 
   // Watchdog
   initial begin
-    real limit;
-    string name;
-    limit = 120000.0;
-    if ($value$plusargs("test=%s", name) && name == "cut")
-      limit = 250000.0;
+    real   limit = 0.0;
+    string list = "workload";
+    string names [$];
+    void'($value$plusargs("test=%s", list));
+    split_tests(list, names);
+    foreach (names[n])
+      case (names[n])
+        "cut":        limit += 250000.0;
+        "saturation": limit += 400000.0;
+        default:      limit += 120000.0;
+      endcase
     void'($value$plusargs("watchdog_ns=%f", limit));
     #(limit);
     $display("BENCH FAIL: watchdog at %0.1f ns", $realtime);
