@@ -92,7 +92,7 @@ module context_sequencer (
   always_ff @(posedge clk) begin
     tag             <= {tag[11:0], head_tag};
     stage_run_start <= {stage_run_start[7:0], head_run_start};
-    stage_follows   <= {stage_follows[9:0], head_follows};
+    stage_follows   <= {stage_follows[9:0], head_follows && issue};
   end
 
   assign stage_tag    = tag[9:0];
