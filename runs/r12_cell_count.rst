@@ -63,7 +63,8 @@ Two attempts to reduce it were judged on sign-off:
   the net that feeds the leaf buffer, so that they are clocked about 35 ps (SS) and 21 ps (FF) before the
   mean, inside the port skew limit of 45 ps. The port padding fell by 390 cells but the registers that take
   their data then needed 322 more, since the same hold requirement moved one stage in. 61,763 cells against
-  61,807. Not adopted.
+  61,807, with sign-off setup +42.0 ps and hold +14.4 ps, and the port registers 34.8 ps from the mean at
+  SS, near the limit. Not adopted, since it saves no cells.
 
 4. Result
 =========
