@@ -187,8 +187,10 @@ dropped and counted.
 2.1 Cycle table
 ---------------
 
-The pipeline at eight combiner lanes is given in the following table. A cycle is the clock edge that
-captures the stage's result, counted from the issue.
+The block is built at eight combiner lanes only. The plan allows COMBINER_LANES from 4 to 8, but this
+revision implements 8, and elaboration stops on any other value. The pipeline at eight combiner lanes is
+given in the following table. A cycle is the clock edge that captures the stage's result, counted from the
+issue.
 
 ===== =====================================================================================
 Cycle Stage
@@ -372,8 +374,10 @@ logic, and below them the sequencer, the combiner, the detector and the updater.
 5.3 Clocks and power
 --------------------
 
-clk_core enters at the middle of the west edge and is built as a trunk along the strip with taps into the
-banks' channels and the center. The macros' gated clocks hang on the register tree. The port registers
+clk_core enters at the middle of the west edge. Its tree is built by the tree builder as one balanced
+tree, with the largest LVT buffers at the trunk and a skew bound. A designed trunk along the strip with
+taps for the regions was tried and reached the far sinks no sooner (run r09), because the farthest sinks
+lie 580 to 670 um from the pin. The macros' gated clocks hang on the register tree. The port registers
 along the south edge are on ungated leaves and lie within 5% of the period of the mean clock arrival.
 clk_link drives the link logic in the center column only.
 
@@ -387,7 +391,9 @@ are the block's supply pins. The static drop is at most 3% of the supply on each
 A script of the flow builds the reduced stack from the installed kit into the build folder on every clean
 build. It removes M8, M9, V7 and V8 from the technology LEF, with every via and via rule that uses them, from
 the flow's layer lists and from the RC extraction rules. V9 and the Pad layer stand on M9 alone, so they
-are removed with it. Nothing else changes: M1 to M7, their vias and rules, the cell LEFs and GDS and the
+are removed with it. This goes beyond the requirements, which name M8, M9, V7 and V8 only: with V9 and Pad
+left in, the router's rule check stops on a cut layer above a missing metal, and the block cannot be
+routed. Apart from that, nothing changes: M1 to M7, their vias and rules, the cell LEFs and GDS and the
 decks are the kit's. The sign-off configuration names the reduced LEF and the reduced extraction rules for
 each corner.
 
