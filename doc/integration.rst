@@ -176,6 +176,12 @@ must be held low for at least 8 cycles of the slower clock of the mode (12.8 ns 
 shift). The resets may be released in any order. After the core reset the block clears its memories for
 256 clk_core cycles and raises pkt_ready when it is done.
 
+The link takes one packet word in every clk_link cycle in which pkt_ready is high. The report output
+holds each report in its output stage and sends at most one report every two clk_link cycles, 312.5
+million reports a second at 625 MHz, so the demodulators' side need not hold rpt_ready high for longer
+than that. A link reset alone discards the reports that have left the report buffer, and a core reset
+alone never withdraws a report whose transfer has started (interface description, section 5).
+
 5. Start-up sequence
 ====================
 
@@ -188,6 +194,12 @@ A stream is configured before its bursts arrive:
 
 6. Test
 =======
+
+The test controls are hooked up as follows. In the functional mode test_mode and scan_en are held at 0
+and change only while both clocks are stopped. For scan shift both are 1: scan_en switches every flop to
+its scan input and opens every clock gate, and test_mode routes both resets straight from their ports
+past the synchronizers. Only shift is built and checked (the scan shift simulation through every chain);
+capture has no test in this revision.
 
 Scan uses eight chains, scan_in[k] to scan_out[k]. Chains 0 to 6 hold the clk_core registers and chain 7
 the clk_link registers, so no lockup latch is needed. In shift both clocks run at 100 MHz from their ports

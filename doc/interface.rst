@@ -35,7 +35,9 @@ scan_out[7:0]                    out   (shift)   scan chain outputs
 ================================ ===== ========= =========================================================
 
 A handshake transfers a word on a rising clk_link edge at which valid and ready are both high. rpt_valid
-stays high and rpt_data stays unchanged until the report is taken. pkt_ready may fall without a transfer.
+stays high and rpt_data stays unchanged until the report is taken, and it is low for at least one cycle
+after each report is taken, so at most one report is sent every two clk_link cycles. pkt_ready may fall
+without a transfer.
 
 2. Packets
 ==========
