@@ -4,9 +4,10 @@ saida_pdet runs
 
 Every run of the flow that decided something is listed in the following table, newest last. Slacks are
 at SS with the constraints of mode ``func`` and hold is the worst of SS and FF. A sign-off row gives the
-sign-off command's extracted figures, a route row the flow's own. Overflow is the global router's count of
-gcell edges over the adjusted capacity, DRC the router's markers. Cells are
-standard cells without fill. A record of each run stands beside this file.
+sign-off command's extracted figures, a timing row those of ``signoff run --only slack,clocks`` on the
+routed layout, and a route row the flow's own. Overflow is the global router's count of gcell edges over
+the adjusted capacity, DRC the router's markers. Cells are standard cells without fill, and the area is
+theirs. A record of each run stands beside this file, r12b in the record of r12.
 
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
 Run   Commit       Stage      WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC      Cells     Area (um2)
@@ -19,4 +20,9 @@ r04   7f066b3      route      +22.0       0         +5.3      57 edges  0       
 r06   3af7ea5      sign-off   +27.8       0         +0.01     57 edges  0        60,852    10,219
 r06c  d81ef0e      sign-off   +27.8       0         +0.01     57 edges  0        60,852    10,219
 r08   d37532e      sign-off   +27.8       0         +0.01     57 edges  0        60,852    10,219
+r09   b4a28bd      timing     +37.9       0         +10.3     n/a       n/a      60,466    not recorded
+r10   trial        timing     +33.9       0         +14.6     36 edges  0        63,237    10,729
+r11   b0c116e      timing     +26.8       0         +10.9     38 edges  0        62,480    10,634
+r12   c390c5f      timing     +57.1       0         +14.6     72 edges  0        61,647    10,608
+r12b  84812d9      timing     +33.0       0         +14.5     66 edges  0        61,807    10,597
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
