@@ -17,6 +17,9 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
 MISC_PORTS = ("clk_core", "clk_link", "rst_core_n", "rst_link_n", "test_mode", "scan_en", "scan_in", "scan_out")
 LINK_PORTS = ("pkt_", "rpt_")
 SYNC_NAMES = ("u_sync_", "reset_sync", "reset_in_")
+# A scan link to a port at the far end of the strip runs through up to about
+# twenty repeaters that repair inserted
+REPEATER_DEPTH = 40
 
 failures = []
 
@@ -321,7 +324,7 @@ def check_chains(components, pins, nets, chains_file):
             buffers = [instance for instance, pin in loads if instance != "PIN" and pin == "A"
                        and components[instance]["master"].startswith(("BUF", "HB", "INV", "CKINV"))]
             # A chain may pass through repair and port buffers that also feed logic
-            onward = [instance for instance in buffers if reaches_chain(instance, chain, 6)]
+            onward = [instance for instance in buffers if reaches_chain(instance, chain, REPEATER_DEPTH)]
             if len(next_flop) == 1:
                 order.append(next_flop[0])
                 net = net_of.get((next_flop[0], "QN"))
