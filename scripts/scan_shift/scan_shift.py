@@ -49,8 +49,9 @@ def parse_arguments():
 # Chain list
 # ------------------------------------------------------------------------------
 
-def read_chain_lengths(path):
+def read_chains(path):
     orders = {chain: [] for chain in range(CHAINS)}
+    ends = {chain: {} for chain in range(CHAINS)}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
@@ -61,6 +62,7 @@ def read_chain_lengths(path):
         if chain not in orders:
             fail(f"{path}:{number}: chain {chain} is not one of 0 to {CHAINS - 1}")
         orders[chain].append(order)
+        ends[chain][order] = fields[2]
     lengths = []
     for chain in range(CHAINS):
         if not orders[chain]:
@@ -68,7 +70,64 @@ def read_chain_lengths(path):
         if sorted(orders[chain]) != list(range(1, len(orders[chain]) + 1)):
             fail(f"chain {chain} in {path} does not count 1 to {len(orders[chain])}")
         lengths.append(len(orders[chain]))
-    return lengths
+    firsts = [ends[chain][1] for chain in range(CHAINS)]
+    lasts = [ends[chain][lengths[chain]] for chain in range(CHAINS)]
+    return lengths, firsts, lasts
+
+
+# ------------------------------------------------------------------------------
+# Inverters at the chain ends
+# ------------------------------------------------------------------------------
+# Repair may put inverters between a scan port and its end flop, and may hang
+# scan_out on the inverted branch of the last flop's logic loads. The path is
+# traced back through repeaters only, and each inverter on it flips the
+# chain's expected output.
+
+INSTANCE_PATTERN = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
+PIN_PATTERN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+
+
+def read_drivers(netlist_text):
+    drivers = {}
+    for cell, instance, body in INSTANCE_PATTERN.findall(netlist_text):
+        pins = dict(PIN_PATTERN.findall(body))
+        for pin in ("Y", "QN", "Q", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = (cell, instance.lstrip("\\"), pins)
+    return drivers
+
+
+def chain_inversions(drivers, lengths, firsts, lasts, netlist_text):
+    flop_pins = {}
+    for cell, instance, body in INSTANCE_PATTERN.findall(netlist_text):
+        if cell.startswith("SDFH"):
+            flop_pins[instance.lstrip("\\")] = dict(PIN_PATTERN.findall(body))
+    mask = 0
+    for chain in range(CHAINS):
+        first = firsts[chain].replace("\\", "")
+        last = lasts[chain].replace("\\", "")
+        if first not in flop_pins or last not in flop_pins:
+            fail(f"chain {chain}: end flop {first} or {last} is not in the netlist")
+        inverters = 0
+        for start, goal in ((flop_pins[first]["SI"], f"scan_in[{chain}]"),
+                            (f"scan_out[{chain}]", flop_pins[last]["QN"])):
+            net = start
+            for _ in range(256):
+                if net == goal:
+                    break
+                if net not in drivers:
+                    fail(f"chain {chain}: net {net} has no driver on the way to {goal}")
+                cell, instance, pins = drivers[net]
+                if not REPEATER.match(cell):
+                    fail(f"chain {chain}: the way to {goal} passes through {instance} ({cell})")
+                inverters += bool(INVERTER.match(cell))
+                net = pins["A"]
+            else:
+                fail(f"chain {chain}: no way from {start} to {goal}")
+        mask |= (inverters % 2) << chain
+    return mask
 
 
 # ------------------------------------------------------------------------------
@@ -162,7 +221,7 @@ def main():
         fail(f"no netlist {netlist}")
     if not chains.is_file():
         fail(f"no chain list {chains}")
-    lengths = read_chain_lengths(chains)
+    lengths, firsts, lasts = read_chains(chains)
 
     netlist_text = netlist.read_text()
     scan_cells = len(re.findall(r"^\s*SDFH\w+\s", netlist_text, re.M))
@@ -174,8 +233,11 @@ def main():
     print(f"netlist      {netlist}")
     print(f"cell types   {len(used)}, instances {sum(used.values())}")
     print(f"chains       {' '.join(str(length) for length in lengths)}")
+    invert = chain_inversions(read_drivers(netlist_text), lengths, firsts, lasts, netlist_text)
+    print(f"inverted     {' '.join(str((invert >> chain) & 1) for chain in range(CHAINS))}")
 
     parameters = [f"-Pscan_shift_tb.LENGTH_{chain}={length}" for chain, length in enumerate(lengths)]
+    parameters.append(f"-Pscan_shift_tb.INVERT={invert}")
     parameters += [f"-Pscan_shift_tb.EXTRA_BITS={arguments.extra_bits}", f"-Pscan_shift_tb.SEED={arguments.seed}"]
     image = work / "scan_shift.vvp"
     compile_command = [

@@ -13,6 +13,7 @@ module scan_shift_tb #(
   parameter int LENGTH_5   = 0,
   parameter int LENGTH_6   = 0,
   parameter int LENGTH_7   = 0,
+  parameter int INVERT     = 0,
   parameter int EXTRA_BITS = 64,
   parameter int SEED       = 1
 );
@@ -99,7 +100,8 @@ module scan_shift_tb #(
   // ---------------------------------------------------------------------------
   // A new bit goes onto scan_in at every falling edge. After rising edge n the
   // last flop holds the bit sent before edge n - length, inverted once for
-  // every flop on the way.
+  // every flop on the way. Bit k of INVERT adds the inverters between chain
+  // k's ports and its end flops.
 
   logic [CHAINS-1:0] chain_done = '0;
   int                checked    [CHAINS];
@@ -127,7 +129,7 @@ module scan_shift_tb #(
 
     always @(negedge shift_clk) begin
       if (rising >= LENGTH && rising <= BITS && !chain_done[chain]) begin
-        expected = sent[rising - LENGTH] ^ LENGTH[0];
+        expected = sent[rising - LENGTH] ^ LENGTH[0] ^ INVERT[chain];
         checked[chain] = checked[chain] + 1;
         if (scan_out[chain] !== expected) begin
           mismatches[chain] = mismatches[chain] + 1;
