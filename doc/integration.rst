@@ -47,10 +47,10 @@ DEF and the delivered SPEF, with the project's constraints.
 The IR report takes the cell and macro power from Liberty at TT and adds 3 mW to each 256x256 bank and
 1.5 mW to each 64x256 macro. Each rail is fed over its M7 straps. The fakeram Liberty exists at the typical
 corner only and the cell power comes from the timer's default activity, so every figure of the report is an
-estimate. On the layout of run r08 it gives 184 mW and a worst drop of 2.68% on VDD and 2.38% on VSS,
-both in the center column below the two 64x256 macros, near (351, 42) um. Sign-off, which takes the
-activity of the workload run (95 mW), finds 0.44%. The default activity gives the combinational logic
-64.5 mW against 8.7 mW in the workload, so the report's figure is the upper of the two.
+estimate. On the release layout (run r14) it gives 187 mW and a worst drop of 1.80% on VDD and 1.75% on
+VSS, both in the center column below the two 64x256 macros, near (366, 28) um. Sign-off, which takes the
+activity of the workload run (95.9 mW), finds 0.51%. The default activity gives the combinational logic
+several times the workload's power, so the report's figure is the upper of the two.
 
 ``reduce_stack.tcl`` writes the technology LEF, layer resistances, track script and extraction rules of the
 M1-M7 stack from the installed kit, and changes nothing else. An integrator runs it once before reading the
@@ -64,8 +64,8 @@ abstract or the SPEF:
 =========
 
 The block is signed off in the functional mode at SS, TT and FF and in scan shift at SS and FF. The
-figures of this section come from ``make handoff`` and ``make handoff-check`` on the routed layout of run
-r08, compared with that run's sign-off report.
+figures of this section come from ``make handoff`` and ``make handoff-check`` on the release layout (run
+r14), compared with that run's sign-off report.
 
 2.1 Port budgets
 ----------------
@@ -100,23 +100,24 @@ FF is least, as a plain ``-reference_pin``:
 =========== ===================================================================
 Clock       Reference pin
 =========== ===================================================================
-clk_core    ``u_lane_aligner.gen_lane[1].gen_entry[0].entry[10]$_DFF_P_/CLK``
-clk_link    ``u_packet_fifo.gen_entry[0].entry[32]$_DFF_P_/CLK``
+clk_core    ``u_lane_aligner.gen_lane[6].gen_entry[10].entry[27]$_DFF_P_/CLK``
+clk_link    ``u_packet_fifo.gen_entry[1].entry[54]$_DFF_P_/CLK``
 =========== ===================================================================
 
-The register arrivals, midway between early and late, are given in the following table in ps. The
-reference stands within 0.06 ps of the mean at every corner. ``make handoff`` chooses the reference
+The register arrivals, midway between early and late, are given in the following table in ps. These are
+the block's clock latencies, which the SoC tree balances against. The reference stands within 0.1 ps of
+the mean at every corner. ``make handoff`` chooses the reference
 afresh from the final layout and writes it to ``saida_pdet_references.txt``.
 
 ======== ====== ========== ========== ========== ============
 Clock    Corner Earliest   Mean       Latest     Reference
 ======== ====== ========== ========== ========== ============
-clk_core SS     433.8      445.9      462.8      445.9
-clk_core TT     337.1      346.2      362.9      346.2
-clk_core FF     279.4      289.1      306.5      289.1
-clk_link SS     318.9      326.5      329.5      326.5
-clk_link TT     251.4      256.5      260.2      256.5
-clk_link FF     211.3      216.0      220.5      216.1
+clk_core SS     395.7      413.6      438.6      413.6
+clk_core TT     312.6      328.2      350.4      328.3
+clk_core FF     262.5      279.2      299.7      279.2
+clk_link SS     360.9      367.2      370.2      367.3
+clk_link TT     286.4      288.5      291.8      288.4
+clk_link FF     239.7      242.5      246.0      242.5
 ======== ====== ========== ========== ========== ============
 
 2.3 Slacks
@@ -132,18 +133,18 @@ in the following table in ps.
 ====== ====== ============== ============== ============= ============= ==========
 Mode   Corner Setup sign-off Setup loaded   Hold sign-off Hold loaded   Apart
 ====== ====== ============== ============== ============= ============= ==========
-func   SS     27.76          27.76          29.75         29.75         0.00
-func   TT     192.74         192.74         14.19         14.08         0.10
-func   FF     241.76         241.76         0.01          -0.12         0.13
-shift  SS     5040.62        5041.12        29.75         29.75         0.50
-shift  FF     5460.69        5460.76        0.01          -0.12         0.13
+func   SS     17.26          17.26          35.65         35.65         0.00
+func   TT     173.84         173.84         22.76         22.76         0.00
+func   FF     222.78         222.78         14.27         14.27         0.00
+shift  SS     4988.85        4988.59        35.65         35.65         0.25
+shift  FF     5436.99        5437.17        14.27         14.27         0.18
 ====== ====== ============== ============== ============= ============= ==========
 
 The differences come from the fixed reference, which stands a fraction of a ps from the register that
-sign-off picks at each corner. The worst hold path at FF is the antenna lane input ``ant7_tag[8]``, whose
-slack is 0.01 ps at sign-off and -0.12 ps with the delivered reference. The lane inputs therefore have no
-hold margin at FF, and the FFT engines must hold their outputs until the clock edge has reached the block's
-registers.
+sign-off picks at each corner. Every hold path keeps at least 14 ps at FF, the lane and link inputs
+included, since the hold repair aims at 10 ps as sign-off reads it (run r11). The FFT engines' outputs must
+still hold until the clock edge has reached the block's registers, because the minimum input delay is 0
+from the mean arrival.
 
 2.4 Loading the constraints
 ---------------------------
