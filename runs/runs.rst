@@ -25,5 +25,5 @@ r10   trial        timing     +33.9       0         +14.6     36 edges  0       
 r11   b0c116e      timing     +26.8       0         +10.9     38 edges  0        62,480    10,634
 r12   c390c5f      timing     +57.1       0         +14.6     72 edges  0        61,647    10,608
 r12b  84812d9      timing     +33.0       0         +14.5     66 edges  0        61,807    10,597
-r14   release      sign-off   +17.3       0         +14.3     46 edges  0        64,318    10,511
+r14   12e352e      sign-off   +17.3       0         +14.3     46 edges  0        64,318    10,511
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
