@@ -1,6 +1,6 @@
-=====================================
+===============================================
 r10 global-route overflow at the channel mouths
-=====================================
+===============================================
 
 Global routing of every layout since r03 ended with 41 to 57 gcell edges over the adjusted capacity, and
 detailed routing was started over them. It ended with no marker each time, but the overflow means that the

@@ -1,6 +1,6 @@
-=====================================
+=================================================
 r13 directed runs for meeting requests and resets
-=====================================
+=================================================
 
 The outcomes of section 4 of the interface description (meeting requests) were partly driven by no bench
 run: a stream write to an entry in use, the table port full, clears and writes in mid-burst under
