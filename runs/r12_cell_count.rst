@@ -66,6 +66,16 @@ Two attempts to reduce it were judged on sign-off:
   61,807, with sign-off setup +42.0 ps and hold +14.4 ps, and the port registers 34.8 ps from the mean at
   SS, near the limit. Not adopted, since it saves no cells.
 
+A third trial followed on the release layout (r14, 64,318 cells), where the register stages behind
+separate clock gates carried most of the padding (6,544 buffers, 893 of them on issue_bins alone):
+
+- Delay cells between registers only. The hold repair ran twice at each stage, first with the HB cells
+  freed and the paths from the data inputs, to the outputs and to the macros left out of hold, then with
+  the usual cells on those paths alone. The block fell to 63,532 cells (register stages 6,245, logic 74,
+  macros 504) and sign-off read setup +38.3 ps and hold +14.0 ps. The repair still inserts about as many
+  cells a path, since most of these paths need only one or two, so the saving is 786 cells. Not adopted
+  for release 1.0, whose sign-off had already run.
+
 4. Result
 =========
 
