@@ -84,3 +84,9 @@ added about 1,600, the leaf-wise chains removed about 300 of them and repair var
 runs. Nothing was cut from the function. Against the plan's 50,000 the excess stands in synthesis (47,428
 against 39,000, r01) and in hold padding (7,157), of which the port inputs and the register stages behind
 them are the budgets' and the OCV's share.
+
+The sequencer fix of r13 changed the synthesized netlist (46,758 cells), and the release layout that it gave
+(r14) holds 64,318 cells: synthesis 46,435 after repair, repair 6,733, clock tree 592, and hold padding
+10,558 (register stages 6,544, port inputs 2,379, macros 685, scan 640, logic 310). The same flow moves by
+about 1,500 cells between placements that differ this little, mostly in the padding of the gated register
+stages.
