@@ -111,6 +111,40 @@ proc guard_port_hold {} {
     set_input_delay {*}$::link_arrival -min [expr {-$::port_hold_guard}] [get_ports {pkt_data* pkt_valid rpt_ready}]
 }
 
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+proc macro_input_pins {} {
+    set macros [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+    }]
+    return [get_pins -of_objects [get_cells $macros] -filter "direction==input"]
+}
+
+# The HB delay cells pad a path in fewer cells than buffers, but are about 2.5
+# times slower at SS than at FF. The first pass frees them for every path
+# with setup slack to spare, scan paths included. The second pass pads the
+# antenna and macro inputs with the usual cells under the full constraints,
+# and the HB cells stay barred for every later repair.
+set delay_cells */HB*xp67_ASAP7*
+
+proc repair_hold {margin} {
+    # Antenna and macro inputs are tight for setup at SS, link ports and outputs are not.
+    set antenna_inputs [get_ports ant*]
+    set macro_pins     [macro_input_pins]
+
+    set_false_path -hold -from $antenna_inputs
+    set_false_path -hold -to $macro_pins
+    unset_dont_use [get_lib_cells $::delay_cells]
+    repair_timing -hold -hold_margin $margin
+
+    set_dont_use $::dont_use_cells
+    unset_path_exceptions -hold -from $antenna_inputs
+    unset_path_exceptions -hold -to $macro_pins
+    repair_timing -hold -hold_margin $margin
+}
+
 # Optional steps that other scripts of the block add, such as scan
 proc run_hook {name} {
     set script $::block_dir/$name.tcl

@@ -57,7 +57,7 @@ set cts_setup_margin 10
 set hold_margin      10
 
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 global_connect

@@ -92,7 +92,7 @@ set nets_before  [net_pins]
 global_route -start_incremental
 repair_design_with_test_controls
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -41,7 +41,7 @@ set hold_margin        10
 global_route -start_incremental
 repair_design_with_test_controls
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
 global_connect
