@@ -7,6 +7,11 @@ SYNTH     := gatesyn
 PNR       := laypnr
 PNR_STAGE  = $(PNR) -threads $(FLOW_THREADS) -no_splash -exit
 
+# laypnr's hold repair also pads ends that already meet the margin, to keep
+# slack in hand for later wires. The flow repairs again after global and
+# detailed routing, so that padding only adds cells (r15).
+export FLOW_HOLD_OPTIONS := -hold_missed_only
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
