@@ -111,8 +111,8 @@ $(BLOCK_BUILD)/3_place.odb: $(FLOW_STAMPS)/place.md5
 # passes the database on unchanged when nothing is left, so that the final
 # stage always reads 5_eco.
 
-STAGE_INPUTS := $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(FLOW_LIB) $(PLATFORM_FILES)
-CTS_INPUTS   := $(BLOCK_BUILD)/3_place.odb $(BLOCK_DIR)/clock.tcl $(wildcard $(BLOCK_DIR)/scan_reorder.tcl) \
+STAGE_INPUTS := $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(FLOW_LIB) $(PLATFORM_FILES) tools/tools.mk
+CTS_INPUTS   := $(BLOCK_BUILD)/3_place.odb $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/clock_gates.tcl $(wildcard $(BLOCK_DIR)/scan_reorder.tcl) \
                 $(STAGE_INPUTS)
 ROUTE_INPUTS := $(BLOCK_BUILD)/4_cts.odb $(BLOCK_DIR)/route.tcl $(STAGE_INPUTS)
 ECO_INPUTS   := $(BLOCK_BUILD)/5_route.odb $(BLOCK_BUILD)/5_route.spef $(BLOCK_DIR)/eco.tcl $(STAGE_INPUTS)

@@ -129,6 +129,13 @@ proc macro_input_pins {} {
 # and the HB cells stay barred for every later repair.
 set delay_cells */HB*xp67_ASAP7*
 
+# Options that make the layout tool's hold repair stop at the margin, as
+# OpenROAD's does, come from the tool settings.
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOLD_OPTIONS)]} {
+    set hold_repair_options $::env(FLOW_HOLD_OPTIONS)
+}
+
 proc repair_hold {margin} {
     # Antenna and macro inputs are tight for setup at SS, link ports and outputs are not.
     set antenna_inputs [get_ports ant*]
@@ -137,12 +144,12 @@ proc repair_hold {margin} {
     set_false_path -hold -from $antenna_inputs
     set_false_path -hold -to $macro_pins
     unset_dont_use [get_lib_cells $::delay_cells]
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
 
     set_dont_use $::dont_use_cells
     unset_path_exceptions -hold -from $antenna_inputs
     unset_path_exceptions -hold -to $macro_pins
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
 }
 
 # Optional steps that other scripts of the block add, such as scan
