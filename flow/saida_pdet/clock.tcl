@@ -25,6 +25,7 @@ set clock_buffers {
 }
 set clock_max_skew 30
 
+source $block_dir/clock_gates.tcl
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # ------------------------------------------------------------------------------
