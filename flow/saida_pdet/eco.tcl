@@ -15,14 +15,14 @@ read_spef $build_dir/5_route.spef
 # Violations left after routing
 # ------------------------------------------------------------------------------
 
-# Hold is repaired up to its target, which is the margin that the earlier
-# stages aim at, so that sign-off reads that margin too and not what is left
-# of it after extraction. The repair aims 2 ps higher, since outside the port
-# paths sign-off reads 95% of the endpoints within 2 ps of the flow (r11).
+# Hold is repaired when it is under its target, and up to the repair margin.
+# Sign-off read a register path 2.9 ps under the flow (r15), where r11 had
+# found 95% of the endpoints within 2 ps, so the target is 3 ps over the
+# 10 ps that sign-off must read and the repair aims 2 ps higher again.
 
-set eco_hold_target 10
+set eco_hold_target 13
 set eco_setup_margin 5
-set eco_hold_margin  12
+set eco_hold_margin  15
 
 proc open_violations {} {
     set found {}
