@@ -106,6 +106,8 @@ foreach inst [$block getInsts] {
             set endpoint "port input"
         }
         set kind "hold, $endpoint"
+    } elseif {[string match ICG* [$master getName]] && [regexp {_region[0-9]+$} $name]} {
+        set kind "clock gate copies"
     } elseif {[regexp {^(rebuffer|split|load_slew|max_cap|max_length|wire|remap|clone|gate_clone|input|output|place|rpt_ready_buffer)} $name prefix]} {
         set kind "timing and electrical repair"
     } else {

@@ -102,7 +102,19 @@ cell-breakdown:
 	env FLOW_HOME=$(FLOW_HOME) PLATFORM_BUILD=$(PLATFORM_BUILD) BREAKDOWN_DEF=$(CHECK_DEF) \
 	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/cell_breakdown.tcl \
 	    > $(CHECKS_BUILD)/cell-breakdown.log 2>&1 || { tail -n 15 $(CHECKS_BUILD)/cell-breakdown.log; exit 1; }
-	@sed -n '/^clock tree\|^hold\|^synthesis\|^timing\|^total/p' $(CHECKS_BUILD)/cell-breakdown.log
+	@sed -n '/^clock\|^hold\|^synthesis\|^timing\|^total/p' $(CHECKS_BUILD)/cell-breakdown.log
+
+# Register hold padding by the clock branches of launch and capture, a report
+# for the run records and no check. Parasitics come from the final stage.
+.PHONY: hold-groups
+
+hold-groups:
+	@mkdir -p $(CHECKS_BUILD)
+	env FLOW_HOME=$(FLOW_HOME) PLATFORM_BUILD=$(PLATFORM_BUILD) GROUPS_DEF=$(CHECK_DEF) \
+	    GROUPS_SPEF=$(BLOCK_BUILD)/6_final.spef GROUPS_SDC=$(SDC_FUNC) GROUPS_OUT=$(CHECKS_BUILD)/hold_groups.tsv \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/hold_groups.tcl \
+	    > $(CHECKS_BUILD)/hold-groups.log 2>&1 || { tail -n 15 $(CHECKS_BUILD)/hold-groups.log; exit 1; }
+	python3 scripts/hold_groups.py $(CHECKS_BUILD)/hold_groups.tsv
 
 # ------------------------------------------------------------------------------
 # Simulation checks

@@ -123,37 +123,58 @@ puts [format "FIGURE utilization_pct %.2f" $utilization]
 # Insertion delay and skew
 # ------------------------------------------------------------------------------
 # The latency report gives the least and the greatest network latency over the
-# clock's register pins on the rising edge. Skew is their difference.
+# clock's register pins on the rising edge. Skew is their difference. The
+# derated figures take the early arrival at the earliest pin and the late one
+# at the latest, so that 5% of the latency on each side adds to the spread.
+# The nominal figures repeat the report without the derates.
 
 set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 if {![llength $clocks]} {
     fail "$sdc_file defines no clock"
 }
 
+proc clock_latency {clock corner report} {
+    file delete $report
+    report_clock_latency -clocks $clock -scenes $corner -digits 1 > $report
+    if {![file exists $report]} {
+        fail "no latency report for $clock at $corner"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+
+    if {![regexp {rise -> rise\n(.*?)\n\n} "$text\n\n" -> rising]} {
+        fail "latency report of $clock at $corner has no rising edge section"
+    }
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $rising -> low high]
+        || ![regexp -line {^\s*(-?[0-9.]+)\s+skew\s*$} $rising -> skew]} {
+        fail "cannot read the latency of $clock at $corner"
+    }
+    return [list $low $high $skew]
+}
+
 puts [format "%-9s %-6s %12s %12s %10s" clock corner "latency min" "latency max" skew]
 foreach corner $corners {
     foreach clock $clocks {
-        set report $work_dir/latency_${clock}_$corner.rpt
-        file delete $report
-        report_clock_latency -clocks $clock -scenes $corner -digits 1 > $report
-        if {![file exists $report]} {
-            fail "no latency report for $clock at $corner"
-        }
-        set channel [open $report]
-        set text [read $channel]
-        close $channel
-
-        if {![regexp {rise -> rise\n(.*?)\n\n} "$text\n\n" -> rising]} {
-            fail "latency report of $clock at $corner has no rising edge section"
-        }
-        if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $rising -> low high]
-            || ![regexp -line {^\s*(-?[0-9.]+)\s+skew\s*$} $rising -> skew]} {
-            fail "cannot read the latency of $clock at $corner"
-        }
+        lassign [clock_latency $clock $corner $work_dir/latency_${clock}_$corner.rpt] low high skew
         puts [format "%-9s %-6s %12.1f %12.1f %10.1f" $clock $corner $low $high $skew]
         puts "FIGURE clock_latency_min_${clock}_${corner}_ps $low"
         puts "FIGURE clock_latency_max_${clock}_${corner}_ps $high"
         puts "FIGURE clock_skew_${clock}_${corner}_ps $skew"
+    }
+}
+
+foreach edge {-early -late} {
+    foreach kind {-cell_delay -net_delay} {
+        set_timing_derate $edge 1.0 $kind
+    }
+}
+puts [format "%-9s %-6s %12s %12s %10s  (no derates)" clock corner "latency min" "latency max" skew]
+foreach corner $corners {
+    foreach clock $clocks {
+        lassign [clock_latency $clock $corner $work_dir/latency_nominal_${clock}_$corner.rpt] low high skew
+        puts [format "%-9s %-6s %12.1f %12.1f %10.1f" $clock $corner $low $high $skew]
+        puts "FIGURE clock_skew_nominal_${clock}_${corner}_ps $skew"
     }
 }
 
