@@ -62,8 +62,8 @@ foreach gate $gates {
     if {![llength $sinks]} continue
 
     set regions [split_sinks $sinks]
-    place_gate $gate [sink_center [lindex $regions 0]]
     if {[llength $regions] == 1} continue
+    place_gate $gate [sink_center [lindex $regions 0]]
 
     # Copies share the gate's clock, enable and test enable nets
     set inputs {}
