@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------------------
-# clock_gates.tcl -- clock gates split by region and placed at their registers
+# clock_gates.tcl -- clock gates copied by region before the tree
 # ------------------------------------------------------------------------------
-# Sourced by clock.tcl before the tree is built. A gate whose registers
-# spread wider or higher than gate_region is copied, so that each copy drives
-# the registers of one region. Two pipeline stages that lie over each other
-# then get copies side by side, which the tree drives from one buffer, so that
-# a path between them parts from its capture clock just above the gates.
+# A gate whose registers spread wider or higher than gate_region is copied,
+# and the gate and its copies each drive the registers of one region from its
+# center. Two pipeline stages that lie over each other then get copies side
+# by side, which the tree can drive from one buffer, so that a path between
+# them parts from its capture clock just above the gates. A gate with one
+# region stays where placement put it, next to its enable logic.
 
 set gate_region    50.0
 set gate_least     16
