@@ -27,8 +27,11 @@ def module_of(instance):
 
 def branch_label(branch, register):
     kind, _, name = branch.partition(" ")
+    name = name.replace("\\", "")
     if kind == "gate":
-        return module_of(name.replace("\\", "")).replace(".u_icg", "") if name.endswith("u_icg") else name
+        gate, _, copy = name.partition("_region")
+        label = module_of(gate) if gate.endswith(".u_icg") else gate
+        return f"{label} copy {copy}" if copy else label
     return "free " + module_of(register.replace("\\", ""))
 
 
