@@ -7,7 +7,7 @@ at SS with the constraints of mode ``func`` and hold is the worst of SS and FF. 
 sign-off command's extracted figures, a timing row those of ``signoff run --only slack,clocks`` on the
 routed layout, and a route row the flow's own. Overflow is the global router's count of gcell edges over
 the adjusted capacity, DRC the router's markers. Cells are standard cells without fill, and the area is
-theirs. A record of each run stands beside this file, r12b in the record of r12.
+theirs. A record of each run stands beside this file, r12b in the record of r12 and r15e in that of r15.
 
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
 Run   Commit       Stage      WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC      Cells     Area (um2)
@@ -26,4 +26,6 @@ r11   b0c116e      timing     +26.8       0         +10.9     38 edges  0       
 r12   c390c5f      timing     +57.1       0         +14.6     72 edges  0        61,647    10,608
 r12b  84812d9      timing     +33.0       0         +14.5     66 edges  0        61,807    10,597
 r14   12e352e      sign-off   +17.3       0         +14.3     46 edges  0        64,318    10,511
+r15e  df92ab9      timing     +43.0       0         +11.8     92 edges  0        57,066    not recorded
+r15   a2a02f9      sign-off   +39.4       0         +13.9     68 edges  0        56,884    9,901
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
