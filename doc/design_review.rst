@@ -144,3 +144,33 @@ delay from a packet's acceptance to its wait in the core  assumed at most 16 clk
 order of a detection and a status report in one cycle     not observable at the ports, since     not checked
                                                           the counters' sampling cycle is free
 ========================================================= ====================================== ==================
+
+6. Review of release 1.1
+========================
+
+Release 1.1 copies the clock gates of the pipeline stages by region, which departs from the plan's one gate
+per stage enable, and pads register paths with delay cells. A reader who had no part in the change worked
+cases through the flow, the specification and the routed layout of r15. The findings are listed in the
+following table.
+
+========================================================= ====================================== ==================
+Case                                                      Fix or state                           Covered by
+========================================================= ====================================== ==================
+the integration notes gave release 1.0's clock latencies, fixed: the notes give the latencies of  make
+11.1 ps early at FF and 42 ps at SS for the 1.1 layout,   the release 1.1 hand-off set           handoff-check
+so the SoC's lane hold and report setup would lose that
+the draft of r15 quoted a clean-checkout run before       fixed: r15 quotes the clean-checkout   r15
+that run had ended                                        ``make signoff`` of the release commit
+regions of 29 and 30 registers span up to 53 x 90 um,     fixed in the specification: halving    make
+since halving stops under 32 registers                    stops at 50 um or under 32 registers   hold-groups
+copies of consecutive stages can still part high in the   stated in the specification; 343       make
+tree (``g_bins_gate[6]`` and ``[7]`` copy 1 at level 3,   buffers pad such paths, hold at FF     hold-groups,
+279 ps unshared)                                          +13.9 ps                               sign-off slack
+27 enables drive 113 gates instead of 27                  no fault found: enable setup at SS     sign-off slack,
+                                                          +217 ps and hold at FF +86.7 ps or     equiv, scan shift
+                                                          more, equivalence passes, scan shift
+                                                          clocks all 15,300 register pins
+========================================================= ====================================== ==================
+
+The delay cells were not classified by path in this review, and the per-copy latency and power were not
+measured.

@@ -32,7 +32,8 @@ clock_gate_liberty.tcl          set-up script of the clock gate views for OpenST
 =============================== ==================================================================================
 
 The parasitics are extracted by OpenRCX with the reduced stack's rules, as at sign-off. The router's own
-extraction gives about 5% more wire capacitance (164.7 pF against 156.3 pF) and is not used for the hand-off.
+extraction gave about 5% more wire capacitance on the release 1.0 layout (164.7 pF against 156.3 pF, run
+r14) and is not used for the hand-off.
 Each timing view is written in a session of its own, from the mode's constraints without the input driving
 cells, because a timing model would otherwise count the driver into every arc. The shift views hold
 ``scan_en`` and ``test_mode`` at 1 and both resets released. They time ``scan_in`` against the clock of its
@@ -47,9 +48,9 @@ DEF and the delivered SPEF, with the project's constraints.
 The IR report takes the cell and macro power from Liberty at TT and adds 3 mW to each 256x256 bank and
 1.5 mW to each 64x256 macro. Each rail is fed over its M7 straps. The fakeram Liberty exists at the typical
 corner only and the cell power comes from the timer's default activity, so every figure of the report is an
-estimate. On the release layout (run r14) it gives 187 mW and a worst drop of 1.80% on VDD and 1.75% on
-VSS, both in the center column below the two 64x256 macros, near (366, 28) um. Sign-off, which takes the
-activity of the workload run (95.9 mW), finds 0.51%. The default activity gives the combinational logic
+estimate. On the release 1.1 layout (run r15) it gives 182 mW and a worst drop of 1.94% on VDD and 1.75%
+on VSS, both in the center column below the two 64x256 macros, near (364, 28) um. Sign-off, which takes the
+activity of the workload run (94.5 mW), finds 0.42%. The default activity gives the combinational logic
 several times the workload's power, so the report's figure is the upper of the two.
 
 ``reduce_stack.tcl`` writes the technology LEF, layer resistances, track script and extraction rules of the
@@ -64,8 +65,8 @@ abstract or the SPEF:
 =========
 
 The block is signed off in the functional mode at SS, TT and FF and in scan shift at SS and FF. The
-figures of this section come from ``make handoff`` and ``make handoff-check`` on the release layout (run
-r14), compared with that run's sign-off report.
+figures of this section come from ``make handoff`` and ``make handoff-check`` on the release 1.1 layout
+(run r15), compared with that run's sign-off report.
 
 2.1 Port budgets
 ----------------
@@ -100,25 +101,32 @@ FF is least, as a plain ``-reference_pin``:
 =========== ===================================================================
 Clock       Reference pin
 =========== ===================================================================
-clk_core    ``u_lane_aligner.gen_lane[6].gen_entry[10].entry[27]$_DFF_P_/CLK``
-clk_link    ``u_packet_fifo.gen_entry[1].entry[54]$_DFF_P_/CLK``
+clk_core    ``u_lane_aligner.gen_lane[2].gen_entry[9].entry[30]$_DFF_P_/CLK``
+clk_link    ``u_packet_fifo.gen_entry[0].entry[57]$_DFF_P_/CLK``
 =========== ===================================================================
 
 The register arrivals, midway between early and late, are given in the following table in ps. These are
-the block's clock latencies, which the SoC tree balances against. The reference stands within 0.1 ps of
-the mean at every corner. ``make handoff`` chooses the reference
+the block's clock latencies, which the SoC tree balances against. The reference stands within 0.3 ps of
+the mean at every corner. Release 1.1 reaches its registers 42 ps later at SS than release 1.0 (413.6,
+328.2 and 279.2 ps at SS, TT and FF), because the copies of the pipeline stages' clock gates deepen the
+tree (specification, section 5.3). ``make handoff`` chooses the reference
 afresh from the final layout and writes it to ``saida_pdet_references.txt``.
 
 ======== ====== ========== ========== ========== ============
 Clock    Corner Earliest   Mean       Latest     Reference
 ======== ====== ========== ========== ========== ============
-clk_core SS     395.7      413.6      438.6      413.6
-clk_core TT     312.6      328.2      350.4      328.3
-clk_core FF     262.5      279.2      299.7      279.2
-clk_link SS     360.9      367.2      370.2      367.3
-clk_link TT     286.4      288.5      291.8      288.4
-clk_link FF     239.7      242.5      246.0      242.5
+clk_core SS     439.9      455.8      473.5      455.8
+clk_core TT     338.2      350.5      369.3      350.5
+clk_core FF     279.6      290.3      308.6      290.3
+clk_link SS     322.0      326.6      329.9      326.3
+clk_link TT     247.7      252.7      256.3      252.7
+clk_link FF     205.1      210.8      214.7      211.0
 ======== ====== ========== ========== ========== ============
+
+The skew from the earliest to the latest register is 33.6, 31.1 and 29.0 ps for clk_core and 7.9, 8.6 and
+9.6 ps for clk_link at SS, TT and FF. Taken with the 5% derates, early at the earliest register and late at
+the latest, as the project's clock report gives it, clk_core spreads 92.3 ps at SS and 63.7 ps at FF, and
+clk_link 52.3 ps and 37.0 ps.
 
 2.3 Slacks
 ----------
@@ -133,16 +141,16 @@ in the following table in ps.
 ====== ====== ============== ============== ============= ============= ==========
 Mode   Corner Setup sign-off Setup loaded   Hold sign-off Hold loaded   Apart
 ====== ====== ============== ============== ============= ============= ==========
-func   SS     17.26          17.26          35.65         35.65         0.00
-func   TT     173.84         173.84         22.76         22.76         0.00
-func   FF     222.78         222.78         14.27         14.27         0.00
-shift  SS     4988.85        4988.59        35.65         35.65         0.25
-shift  FF     5436.99        5437.17        14.27         14.27         0.18
+func   SS     39.41          39.41          35.30         35.30         0.00
+func   TT     184.76         184.76         21.46         21.46         0.00
+func   FF     224.09         224.09         13.86         13.86         0.00
+shift  SS     5280.33        5280.00        35.30         35.30         0.33
+shift  FF     5625.22        5625.24        13.86         13.86         0.02
 ====== ====== ============== ============== ============= ============= ==========
 
 The differences come from the fixed reference, which stands a fraction of a ps from the register that
-sign-off picks at each corner. Every hold path keeps at least 14 ps at FF, the lane and link inputs
-included, since the hold repair aims at 10 ps as sign-off reads it (run r11). The FFT engines' outputs must
+sign-off picks at each corner. Every hold path keeps at least 13.8 ps at FF, the lane and link inputs
+included, since the ECO stage repairs hold up to 15 ps as the flow reads it (runs r11 and r15). The FFT engines' outputs must
 still hold until the clock edge has reached the block's registers, because the minimum input delay is 0
 from the mean arrival.
 

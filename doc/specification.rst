@@ -383,11 +383,13 @@ clk_link drives the link logic in the center column only.
 
 The pipeline stages of the context engine each have their own clock gate, and a stage's registers spread
 over up to 150 x 100 um of the center, over the registers of the next stage. Before the tree is built,
-every gate whose registers spread more than 50 um in either direction is copied, one copy for each region
-of at most 50 x 50 um found by halving the longer side at the median, and the gate and its copies stand at
-the center of their regions. The copies share the gate's enable and test enable. Gates of consecutive
-stages then stand side by side in each region, so that the clock paths of a stage-to-stage path part just
-above the gates and the 5% derate acts on little unshared latency (run r15).
+every gate whose registers spread more than 50 um in either direction is copied. Its registers are cut
+into regions by halving the longer side at the median until a region fits within 50 x 50 um or holds fewer
+than 32 registers, and the gate and its copies stand at the center of their regions. The copies share the
+gate's enable and test enable. Copies of consecutive stages then stand side by side in most regions, and
+the tree can drive them from one buffer, so that the clock paths of a stage-to-stage path part just above
+the gates and the 5% derate acts on little unshared latency. Where the tree still reaches two such copies
+from different branches, the hold repair pads the path (run r15).
 
 The grid has M1 and M2 rails, M5 vertical straps that also reach the macros' M4 supply pins, M6 horizontal
 straps on at most 20% of the M6 tracks and M7 vertical straps on at most 30% of the M7 tracks. The M7 straps
