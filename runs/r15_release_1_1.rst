@@ -91,7 +91,8 @@ builder's own estimate of skew from 67.9 to 55.0 ps, but the routed clock report
 on global routes fell from -2.2 to -10.0 ps at FF. Moving a gate that is not split to the center of its
 registers raised the tree's latency at the tree stage from 492 to 516 ps and the padding from 343 to 546
 (E against H), so gates that drive one region stay where placement put them, next to their enable logic.
-Regions of 35 and 80 um gave more padding than 50 um. H is the flow of release 1.1.
+Regions of 80 um gave more hold cells at the tree stage than 50 um, and regions of 35 um more padding
+after routing. H is the flow of release 1.1.
 
 The remaining groups of H (the excerpt) are copies of consecutive stages in the same region that the tree
 still reaches from different branches three or four levels below the root, 40 buffers at most a group.
@@ -104,8 +105,10 @@ the kit's HB delay cells and leaves the paths from the antenna inputs and to the
 the second bars the HB cells again and repairs those paths under the full constraints with the usual
 cells. The antenna and macro inputs are the paths with tight setup at SS. On the release 1.0 placement
 alone this gave 63,510 cells against 64,318 and sign-off setup +37.8 ps and hold +14.0 ps. It is adopted
-together with the gate copies. In release 1.1 the routed layout holds its delay cells on register, scan
-and link input paths only.
+together with the gate copies. The routed layout of release 1.1 holds 729 delay cells, traced through the
+final DEF from each cell to the first pin past the repeaters and back to a port: 299 on register paths,
+297 on scan paths, 128 on paths from the link inputs and 5 in front of logic, none on an antenna input and
+none at a macro pin.
 
 4. ECO target
 =============
