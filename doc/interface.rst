@@ -56,7 +56,8 @@ others (ignored)        accepted and discarded
 ====== ================ ===================================================================================
 
 A stream write sets every field of the entry (section 3.2 of the specification) and makes the entry's edge
-store invalid. A clear writes the zero context word. Packets take effect one at a time, in the order of
+store invalid. Its latency and its outcome for the runs of the entry in flight are given in section 1.8 of
+the specification. A clear writes the zero context word. Packets take effect one at a time, in the order of
 acceptance.
 
 3. Reports
@@ -103,11 +104,15 @@ clear and a bin of the same tag issued later         a bin issued after the clea
                                                      zero context; one issued before the packet was
                                                      accepted sees the old one; between the two, either
 stream write to an entry that a run is using         the run keeps the settings and floor it started with;
-                                                     the write takes effect after the run's write-back and
-                                                     wins over it; a run of the entry that would start
-                                                     while the write waits is held until it takes effect
-stream write and a bin of the entry issued later     a run whose first bin is issued after the write took
-                                                     effect uses the written values
+(changed in release 1.2)                             its floor write-back and its edge-store write are
+                                                     dropped, so the written values stand; no bin is held
+stream write and a bin of the entry issued later     a run whose first bin is issued at or after the edge at
+                                                     which the write takes effect uses the written values
+stream write and a floor write-back of the entry     the write-back is written first, then the write
+produced before the write's edge
+stream writes at the link's full packet rate to      no bin is held; each write takes effect at most 12
+entries of live streams (changed in release 1.2)     clk_core cycles after it reaches the core, and later
+                                                     packets wait in the crossing FIFO behind it
 status request after other packets                   its report is queued after they have all taken effect
 two packets to the same entry or tag                 applied in order, the later one wins
 bank collision (outside the burst contract)          the aligner holds its heads one cycle, counts a hold;

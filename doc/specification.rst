@@ -94,9 +94,11 @@ where ``F`` is the floor at the start of its run and ``T`` is the entry's 8-bit 
 and makes every non-zero metric a hit, so a stream's configuration must give a floor of at least 1.
 
 Every run starts from the floor and settings that the previous run of the same entry left, and from
-every configuration write that took effect before the run's first bin was issued. This holds also when
-the next run of an entry starts in the cycle after the previous one ended (a 64-bin stream in bursts
-without a gap), in which case the table's read is replaced by the value that is still being written back.
+every configuration write that took effect at or before the edge at which the run's first bin was issued.
+This holds also when the next run of an entry starts in the cycle after the previous one ended (a 64-bin
+stream in bursts without a gap), in which case the table's read is replaced by the value that is still
+being written back. A run that is in flight when a stream write to its entry takes effect keeps what it
+started with, and its own floor write-back is dropped (section 1.8).
 
 1.5 Neighbours and the local maximum
 ------------------------------------
@@ -113,7 +115,9 @@ The neighbours of a bin with tag ``t`` in a stream are defined as follows.
 A neighbour that does not exist is left out of the test, so a bin next to a held or missing bin is treated
 as an edge bin. The edge store holds one metric and a valid bit for each possible first entry. The last bin
 of every burst writes it. A configuration write to an entry and the clear sweep make that entry's edge
-store invalid.
+store invalid. A last bin does not write the edge store of an entry to which a stream write took effect
+after the first bin of the last bin's run was issued, so the store stays invalid until a run that
+started after the write ends a burst.
 
 A bin is a *peak* if it is a hit, its metric is at least the left neighbour's and greater than the right
 neighbour's. The asymmetric tie rule makes exactly one of two equal neighbours the peak. Note that the
@@ -177,6 +181,32 @@ asynchronous FIFO of 4 words. The core executes packets one at a time, in order.
 answered only after every earlier packet has taken effect, so its report marks the completion of earlier
 stream writes and clears.
 
+A packet accepted at a clk_link edge is written into the crossing FIFO at the next clk_link edge and
+reaches the core's decoder at the third clk_core edge after that one, if no earlier packet is still
+executing. A stream write then takes effect at the end of the first clk_core cycle, from the one after
+that edge, in which the stream table's port is free for it (section 2.3). Inside the burst contract that
+is at most 12 cycles later, so a stream write takes effect at most one clk_link cycle plus 16 clk_core
+cycles (16.1 ns) after its acceptance. A synchronizer that resolves late can add one clk_core cycle.
+
+Stream writes during bursts (changed in release 1.2). A stream write never holds the issue of bins. The
+runs of its entry are then treated as follows.
+
+============================================== ===========================================================
+Run of the written entry                       Outcome
+============================================== ===========================================================
+first bin issued at or after the edge at which  uses the written settings and floor
+the write takes effect
+first bin issued before that edge, floor        keeps the settings and floor it started with; its floor
+write-back not yet produced (in flight)         write-back is dropped, so the written floor stands
+floor write-back produced before that edge      written to the table before the stream write
+============================================== ===========================================================
+
+The entry's edge store is invalid from the same edge on, and the last bin of a run in flight does not
+write it (section 1.5). Two writes to one entry take effect in order, and each drops the write-backs of
+the runs in flight at its own edge. In release 1.1 a stream write waited for every run of its entry in
+flight and held each run start of the entry until it had taken effect, which overflowed the skew FIFOs
+when a stream was written while its bursts arrived.
+
 Reports enter the report buffer (64 reports) in clk_core, cross through an asynchronous FIFO of 4 reports
 and leave through an output stage that holds one whole report. A report that finds the buffer full is
 dropped and counted.
@@ -232,13 +262,24 @@ The sequencer holds the issue for one cycle, and counts the hold, in two cases:
 * **table port**: the bin starts a run and two floor write-backs are waiting for the stream table's port.
 
 A floor write-back is produced 10 cycles after its run's last bin was issued and is written in the first
-cycle in which the table's port does not capture a run's read. Configuration writes take only cycles with
-no read and no waiting write-back. Inside the burst contract neither hold occurs: consecutive bins alternate
-banks and at most two runs start within any 64 cycles. A burst that breaks the contract, for example one
-cut short by an FFT engine, can cause one collision hold at the next burst.
+cycle in which the table's port does not capture a run's read. Inside the burst contract neither hold
+occurs: consecutive bins alternate banks and at most two runs start within any 64 cycles. A burst that
+breaks the contract, for example one cut short by an FFT engine, can cause one collision hold at the next
+burst. These two are the only holds (changed in release 1.2): stream writes never hold the issue, so under
+the burst contract the hold counter stays at zero also while stream writes arrive at the link's full
+packet rate.
 
-A bin that starts a run of an entry with a configuration write waiting is also held, until the write has
-taken effect. This only happens when a stream is configured while its bursts arrive.
+A stream write takes the table's port at the end of a cycle in which
+
+* the port does not capture a run's read, and no floor write-back waits for the port,
+* the clear sweep is not running, and
+* no run start of the written entry, issued 1 to 7 cycles earlier, has a bin of the same entry issued
+  before it and at most 8 cycles earlier.
+
+The last condition keeps the write out of the window in which the floor of an earlier run of the entry is
+still being forwarded to a run start that began before the write, so that such a run start keeps the
+floor that it started with. Inside the burst contract it lasts at most 7 cycles once for each 64-bin burst
+of a stream that is 64 bins long, and the write waits at most 12 cycles in all.
 
 2.4 Clears
 ----------
