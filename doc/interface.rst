@@ -103,16 +103,19 @@ flight                                               context is zero afterwards;
 clear and a bin of the same tag issued later         a bin issued after the clear has taken effect sees a
                                                      zero context; one issued before the packet was
                                                      accepted sees the old one; between the two, either
-stream write to an entry that a run is using         the run keeps the settings and floor it started with;
-(changed in release 1.2)                             its floor write-back and its edge-store write are
-                                                     dropped, so the written values stand; no bin is held
+stream write to an entry that a run is using         the run keeps the settings and floor it started with
+(changed in release 1.2)                             and its floor write-back is dropped, so the written
+                                                     values stand; no bin is held; the edge store follows
+                                                     section 1.5 of the specification
 stream write and a bin of the entry issued later     a run whose first bin is issued at or after the edge at
                                                      which the write takes effect uses the written values
-stream write and a floor write-back of the entry     the write-back is written first, then the write
-produced before the write's edge
+stream write and a floor write-back of the entry     the write-back is written first, then the write; one
+                                                     produced at the write's edge or later is dropped
 stream writes at the link's full packet rate to      no bin is held; each write takes effect at most 12
-entries of live streams (changed in release 1.2)     clk_core cycles after it reaches the core, and later
-                                                     packets wait in the crossing FIFO behind it
+entries of live streams (changed in release 1.2)     clk_core edges after it reaches the core's decoder, and
+                                                     later packets wait in the crossing FIFO behind it
+status request after a stream write                  its report follows the write's edge; detection reports
+                                                     of runs in flight at that edge can follow it
 status request after other packets                   its report is queued after they have all taken effect
 two packets to the same entry or tag                 applied in order, the later one wins
 bank collision (outside the burst contract)          the aligner holds its heads one cycle, counts a hold;

@@ -115,9 +115,14 @@ The neighbours of a bin with tag ``t`` in a stream are defined as follows.
 A neighbour that does not exist is left out of the test, so a bin next to a held or missing bin is treated
 as an edge bin. The edge store holds one metric and a valid bit for each possible first entry. The last bin
 of every burst writes it. A configuration write to an entry and the clear sweep make that entry's edge
-store invalid. A last bin does not write the edge store of an entry to which a stream write took effect
-after the first bin of the last bin's run was issued, so the store stays invalid until a run that
-started after the write ends a burst.
+store invalid. A last bin issued at edge ``L`` writes the store at edge ``L + 11``, and a first bin issued
+at edge ``f`` reads it at edge ``f + 10``. A read sees the writes up to its own edge and the
+invalidations up to the edge before. The last bin's write is dropped if a stream write to the stream's
+first entry took effect at an edge from ``b + 1`` to ``L + 10``, where ``b`` is the issue edge of the
+first bin of the last bin's run. A stream write at ``L + 11`` itself leaves the store invalid after that
+edge. Note that a stream whose length is changed while its bursts arrive can compare the first bin of
+its next burst once with a last bin of the old length, so software changes a stream's length while its
+bursts are stopped.
 
 A bin is a *peak* if it is a hit, its metric is at least the left neighbour's and greater than the right
 neighbour's. The asymmetric tie rule makes exactly one of two equal neighbours the peak. Note that the
@@ -182,30 +187,40 @@ answered only after every earlier packet has taken effect, so its report marks t
 stream writes and clears.
 
 A packet accepted at a clk_link edge is written into the crossing FIFO at the next clk_link edge and
-reaches the core's decoder at the third clk_core edge after that one, if no earlier packet is still
-executing. A stream write then takes effect at the end of the first clk_core cycle, from the one after
-that edge, in which the stream table's port is free for it (section 2.3). Inside the burst contract that
-is at most 12 cycles later, so a stream write takes effect at most one clk_link cycle plus 16 clk_core
-cycles (16.1 ns) after its acceptance. A synchronizer that resolves late can add one clk_core cycle.
+reaches the core's decoder at the third clk_core edge after that one, ``K``, if the decoder is idle. A
+synchronizer that resolves late makes it the fourth. After a stream write the decoder is idle again from
+the second edge after the write took effect. A stream write takes effect at the first edge ``W > K`` that
+section 2.3 allows. Inside the burst contract ``W <= K + 12``, so a stream write takes effect at most one
+clk_link cycle plus 16 clk_core cycles (16.1 ns) after its acceptance, the late synchronizer included.
 
-Stream writes during bursts (changed in release 1.2). A stream write never holds the issue of bins. The
-runs of its entry are then treated as follows.
+Stream writes during bursts (changed in release 1.2). A stream write never holds the issue of bins. Edges
+are counted as in section 2.1: a run's first bin is issued at edge ``b``, its last at edge ``L``, and its
+floor write-back is produced at edge ``L + 10``. The runs of the written entry are treated as follows.
 
 ============================================== ===========================================================
 Run of the written entry                       Outcome
 ============================================== ===========================================================
-first bin issued at or after the edge at which  uses the written settings and floor
-the write takes effect
-first bin issued before that edge, floor        keeps the settings and floor it started with; its floor
-write-back not yet produced (in flight)         write-back is dropped, so the written floor stands
-floor write-back produced before that edge      written to the table before the stream write
+``b >= W``                                     uses the written settings and floor
+``b < W`` and ``L + 10 >= W`` (in flight)      keeps the settings and floor it started with; its floor
+                                               write-back is never written to the table, so the written
+                                               values stand
+``L + 10 < W``                                 its write-back is written to the table before the write
 ============================================== ===========================================================
 
-The entry's edge store is invalid from the same edge on, and the last bin of a run in flight does not
-write it (section 1.5). Two writes to one entry take effect in order, and each drops the write-backs of
-the runs in flight at its own edge. In release 1.1 a stream write waited for every run of its entry in
-flight and held each run start of the entry until it had taken effect, which overflowed the skew FIFOs
-when a stream was written while its bursts arrived.
+A write-back that is dropped is still forwarded to the next run of the entry if that run's first bin was
+issued before ``W``, since that run keeps the floor it started with (section 1.4). Section 2.3 keeps ``W``
+off the edges at which such a forward is still to come. A run with ``b >= W`` never takes a dropped
+write-back. The edge store of the written entry is invalid from ``W`` on (section 1.5). Two writes to one
+entry take effect in order, at least 3 edges apart, and each drops the write-backs of the runs in flight
+at its own edge.
+
+A status request behind a stream write is answered after ``W``, but the runs in flight at ``W`` still
+decide their bins under the old settings, so detection reports of up to one run of each written entry
+can follow the status report.
+
+In release 1.1 a stream write waited for every run of its entry in flight and held each run start of the
+entry until it had taken effect, which overflowed the skew FIFOs when a stream was written while its
+bursts arrived.
 
 Reports enter the report buffer (64 reports) in clk_core, cross through an asynchronous FIFO of 4 reports
 and leave through an output stage that holds one whole report. A report that finds the buffer full is
@@ -269,17 +284,22 @@ burst. These two are the only holds (changed in release 1.2): stream writes neve
 the burst contract the hold counter stays at zero also while stream writes arrive at the link's full
 packet rate.
 
-A stream write takes the table's port at the end of a cycle in which
+A floor write-back produced at edge ``P`` is captured by the table at the first edge after ``P`` that
+captures no run read. A run start issued at edge ``b`` has its table read captured at ``b + 1`` and takes
+the write-back of the previous run of its entry if that is produced at an edge up to ``b + 9``. A stream
+write takes the table's port at an edge ``W`` (section 1.8) when
 
-* the port does not capture a run's read, and no floor write-back waits for the port,
+* no run start is issued at ``W - 1``, so the port captures no read at ``W``,
+* every write-back produced before ``W`` has been captured by the table before ``W``,
 * the clear sweep is not running, and
-* no run start of the written entry, issued 1 to 7 cycles earlier, has a bin of the same entry issued
-  before it and at most 8 cycles earlier.
+* no run start of the written entry issued at an edge from ``W - 8`` to ``W - 2`` has a bin of the same
+  entry issued before it at ``W - 9`` or later.
 
-The last condition keeps the write out of the window in which the floor of an earlier run of the entry is
-still being forwarded to a run start that began before the write, so that such a run start keeps the
-floor that it started with. Inside the burst contract it lasts at most 7 cycles once for each 64-bin burst
-of a stream that is 64 bins long, and the write waits at most 12 cycles in all.
+The last condition keeps ``W`` out of the edges at which the floor of an earlier run of the entry is still
+to be forwarded to a run start that began before ``W``, so that such a run start keeps the floor that it
+started with. A write-back produced at ``W`` itself is forwarded but not written. Inside the burst
+contract the condition lasts 7 edges once for each burst of a stream that is 64 bins long, and ``W`` is
+at most 12 edges after the write reached the decoder.
 
 2.4 Clears
 ----------
