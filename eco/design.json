@@ -1,0 +1,101 @@
+{
+  "top": "saida_pdet",
+  "files": [
+    "build/eco/src/rtl/sync_2ff.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/reset_sync_sync.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/context_bank.sv",
+    "build/eco/src/rtl/table_ram.sv",
+    "build/eco/src/rtl/async_fifo.sv",
+    "build/eco/src/rtl/lane_input.sv",
+    "build/eco/src/rtl/lane_aligner.sv",
+    "build/eco/src/rtl/bank_pair.sv",
+    "build/eco/src/rtl/context_sequencer.sv",
+    "build/eco/src/rtl/combiner.sv",
+    "build/eco/src/rtl/context_pipe.sv",
+    "build/eco/src/rtl/edge_store.sv",
+    "build/eco/src/rtl/detector.sv",
+    "build/eco/src/rtl/estimate_updater.sv",
+    "build/eco/src/rtl/stream_table.sv",
+    "build/eco/src/rtl/context_engine.sv",
+    "build/eco/src/rtl/status_counters.sv",
+    "build/eco/src/rtl/report_queue.sv",
+    "build/eco/src/rtl/packet_decoder.sv",
+    "build/eco/src/rtl/link_rx.sv",
+    "build/eco/src/rtl/link_tx.sv",
+    "build/eco/src/rtl/saida_pdet.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_link",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "saida_pdet_tb",
+    "files": [
+      "build/eco/src/tb/reference_model.sv",
+      "build/eco/src/tb/stimulus_pkg.sv",
+      "build/eco/src/tb/saida_pdet_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=skew,mismatch +seed=2",
+      "+test=clears +seed=4",
+      "+test=cut +seed=5",
+      "+test=boundary,offset +seed=6",
+      "+test=report_full +seed=8",
+      "+test=config +seed=9",
+      "+test=random +seed=10",
+      "+test=resets_packet,resets_report +seed=11",
+      "+test=meetings +seed=13",
+      "+test=saturation +seed=14",
+      "+test=resets_crossing +seed=15"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/tb/reference_model.sv",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/saida_pdet/setup.tcl",
+    "sdc": [
+      "constraints/saida_pdet_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "burst_throughput_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
