@@ -9,19 +9,21 @@ SIGNOFF_OUT    := build/signoff
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan signoff signoff-run scan-check clean
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco signoff signoff-run scan-check eco-checks clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The function checks and the flow run side by side. The flow's last netlist
 # is proved against the RTL and the placed database is held to the
-# constraints' limits and to the floorplan's own targets.
+# constraints' limits and to the floorplan's own targets. The release 1.2 ECO
+# configuration runs its patched bench.
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
-	$(MAKE) ci-equiv ci-early ci-floorplan
+	$(MAKE) ci-equiv ci-early ci-floorplan ci-eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -33,6 +35,9 @@ ci-equiv: equiv
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci-early
 
+ci-eco: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco
+
 ci-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BLOCK_BUILD)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
 	    --chains $(BLOCK_BUILD)/3_place_chains.txt
@@ -42,17 +47,24 @@ ci-floorplan: place
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every stage to GDS, the whole sign-off run and the project's own checks. The
-# run's verdict and each check's result are kept, so that one failure does not
-# hide the others, and the target fails if any of them failed.
+# Every stage to GDS of the release 1.1 base and of the release 1.2 ECO on it,
+# the whole sign-off run of both configurations, and the project's own checks
+# and the scan shift simulation on the ECO layout. Each result is kept, so
+# that one failure does not hide the others, and the target fails if any of
+# them failed.
 
-signoff: gds
+signoff: gds eco-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) scan-check || status=1; \
+	signoff run $(ECO_CONFIG) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-scan-check || status=1; \
 	exit $$status
+
+# The project's own checks on the ECO layout and the patched RTL
+eco-checks:
+	$(MAKE) checks DESIGN_JSON=$(ECO_DESIGN) BLOCK_BUILD=$(ECO_LAYOUT) CHECKS_BUILD=$(ECO_BUILD)/checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
