@@ -134,12 +134,13 @@ a run of a disabled entry writes no floor back            open; the bench drives
                                                           entries where a hold must occur
 the last cycle in which a write-back counts as pending    open; hold runs may end one cycle      bench ``meetings``
 for a table read                                          apart, accepted
-hold cycles behind a stream write are counted as holds    open; 11 or 12 per write seen, the     bench ``meetings``
-                                                          bench accepts up to 4 more than the
-                                                          model's 11
-latency of two stream writes queued behind one run        open; they held the lanes 16 cycles    not driven
-                                                          and overflowed a FIFO, so the bench
-                                                          queues them only where no run waits
+hold cycles behind a stream write are counted as holds    closed in release 1.2: a stream write  bench ``meetings``,
+                                                          holds no bin (release 1.1: 11 or 12    ``write_skew``
+                                                          per write)
+latency of two stream writes queued behind one run        closed in release 1.2: no hold, each   bench
+                                                          write takes effect within 12 cycles    ``write_skew``
+                                                          (release 1.1 held the lanes 16
+                                                          cycles and overflowed a FIFO)
 delay from a packet's acceptance to its wait in the core  assumed at most 16 clk_core cycles     bench ``meetings``
 order of a detection and a status report in one cycle     not observable at the ports, since     not checked
                                                           the counters' sampling cycle is free
@@ -174,3 +175,45 @@ tree (``g_bins_gate[6]`` and ``[7]`` copy 1 at level 3,   buffers pad such paths
 
 The delay cells were not classified by path in this review, and the per-copy latency and power were not
 measured.
+
+7. Review of release 1.2
+========================
+
+Release 1.2 changes the arbitration of the stream table so that stream writes never hold the issue
+(specification, sections 1.8 and 2.3). A reader who had no part in the change got the specification and
+the change only, and worked the cases of the change through them cycle by cycle: a write at each edge from
+12 before to 12 after a run start of its entry, for 64-bin and 128-bin streams, two and four writes to one
+entry, a write next to a clear of the entry's tags, a write with a status request behind it, writes at the
+link's full packet rate, and a core reset with a write waiting. The findings are listed in the following
+table. The specification was corrected before the RTL patch was committed.
+
+========================================================= ====================================== ==================
+Case                                                      Fix or state                           Covered by
+========================================================= ====================================== ==================
+64-bin stream in back-to-back bursts, write at the edge   fixed in the specification: the        bench
+where the forward window ends: the new run's floor could  window gives the edges (``W - 8`` to    ``write_timing``
+be read as the dropped write-back or the table's old      ``W - 2``), and a write-back produced
+value                                                     at ``W`` is still forwarded
+write at ``L + 10``, the edge where a write-back of its   fixed: every write-back produced at    bench
+entry is produced: no outcome, and one reading lost the   ``W`` or later is dropped, and the     ``write_timing``
+whole packet under the write-back                         table's port edges are given
+edge store of a stream of several entries: the interface  fixed: the interface refers to         bench
+dropped the edge write by the run's own entry, the        section 1.5, which keys the drop to    ``write_meetings``
+specification by the stream's first entry                 the first entry's writes
+edge-store drop had no end in time                        fixed: writes at ``b + 1`` to          bench
+                                                          ``L + 10`` drop it, and the store's    ``write_timing``
+                                                          write and read edges are given
+a stream whose length changes while its bursts arrive     stated in the specification and the    not driven
+can compare its first bin with a last bin of the old      integration notes: change a length
+length once                                               only while the bursts are stopped
+latency figures disagreed by one cycle and left out the   fixed: one figure in section 1.8,      bench
+synchronizer's extra cycle                                counted from the decoder edge ``K``    ``write_timing``
+status report behind a write no longer marks the end of   stated in section 1.8, the interface   bench
+the old settings: reports of the runs in flight follow    table and the integration notes        ``write_meetings``
+the edge at which a queued packet reaches the decoder     given for a stream write (the second   bench
+was not given                                             edge after it took effect)             ``write_skew``
+========================================================= ====================================== ==================
+
+The reviewer found every other case sound, among them two and four writes to one entry, writes at the
+link's full packet rate with no hold, a clear next to a write, and a core or link reset with a write
+waiting.

@@ -201,6 +201,16 @@ A stream is configured before its bursts arrive:
 2. clear the stream's contexts if they were used before
 3. request a status report and wait for it, which shows that both have taken effect
 
+From release 1.2 a live stream can also be retuned while its bursts arrive. A stream write never holds
+the lanes, so a gateway may rewrite the floor, thresholds, confirmation count or enable of any entry at
+the link's full packet rate without losing bins on any antenna. The run of the entry that is in flight
+when the write takes effect finishes under the old settings and its floor is discarded, and every later
+run uses the written values (specification, section 1.8). A status request behind the writes still shows
+that they have taken effect, but detection reports of the runs in flight can follow it. The length of a
+stream should be changed only while its bursts are stopped, since the first burst after the change can
+compare its first bin with the last bin of the old length once. In release 1.1 such a write held the lanes
+for 11 or 12 cycles and a second write to the same entry overflowed the skew FIFOs.
+
 6. Test
 =======
 
