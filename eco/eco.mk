@@ -192,4 +192,23 @@ eco-frozen-list: $(ECO_LAYOUT)/6_final.odb
 	python3 eco/frozen_except.py --removed $(ECO_LAYOUT)/reports/6_final_removed.txt \
 	    --patch $(ECO_PATCH_FILE) --out signoff/saida_pdet_eco.frozen.toml
 
+# ------------------------------------------------------------------------------
+# Hand-off of the ECO layout
+# ------------------------------------------------------------------------------
+# The hand-off rules of flow/flow.mk on the ECO's final views, which make
+# takes as they stand, and the ECO's sign-off run for the check.
+
+ECO_FINAL_VIEWS := $(addprefix $(ECO_LAYOUT)/6_final.,odb def v gds)
+
+.PHONY: eco-handoff eco-handoff-check
+
+eco-handoff: $(ECO_FINAL_VIEWS)
+	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FINAL_VIEWS)) handoff BLOCK_BUILD=$(ECO_LAYOUT) \
+	    HANDOFF_CONFIG=$(ECO_CONFIG) HANDOFF_BUILD=$(ECO_BUILD)/handoff
+
+eco-handoff-check: $(ECO_FINAL_VIEWS)
+	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FINAL_VIEWS)) handoff-check BLOCK_BUILD=$(ECO_LAYOUT) \
+	    HANDOFF_CONFIG=$(ECO_CONFIG) HANDOFF_BUILD=$(ECO_BUILD)/handoff \
+	    HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/saida_pdet_eco/report.json
+
 include tools/eco_equiv.mk
