@@ -7,12 +7,7 @@ import tomllib
 from pathlib import Path
 
 
-def load(path):
-    """The configuration with its included files, lists added up."""
-    config = tomllib.loads(Path(path).read_text())
-    merged = {}
-    for name in [config.get("include")] if isinstance(config.get("include"), str) else config.get("include", []):
-        merged = load(name)
+def merge(merged, config):
     for key, value in config.items():
         if isinstance(value, list) and isinstance(merged.get(key), list):
             merged[key] = merged[key] + value
@@ -21,6 +16,16 @@ def load(path):
         else:
             merged[key] = value
     return merged
+
+
+def load(path):
+    """The configuration with its included files, lists added up."""
+    config = tomllib.loads(Path(path).read_text())
+    included = config.get("include", [])
+    merged = {}
+    for name in [included] if isinstance(included, str) else included:
+        merged = merge(merged, load(name))
+    return merge(merged, config)
 
 
 def corners(config):
