@@ -68,11 +68,11 @@
       "+test=clears +seed=4",
       "+test=cut +seed=5",
       "+test=boundary,offset +seed=6",
-      "+test=report_full +seed=8",
-      "+test=config +seed=9",
+      "+test=report_full,write_skew +seed=8",
+      "+test=config,write_timing +seed=9",
       "+test=random +seed=10",
       "+test=resets_packet,resets_report +seed=11",
-      "+test=meetings +seed=13",
+      "+test=meetings,write_meetings +seed=13",
       "+test=saturation +seed=14",
       "+test=resets_crossing +seed=15"
     ]

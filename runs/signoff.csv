@@ -16,3 +16,20 @@ saida_pdet,setup_slack_ns,0.039412
 saida_pdet,synth_cells,46758
 saida_pdet,timed_endpoints,70173
 saida_pdet,wire_length_um,934470
+saida_pdet_eco,bench_bins_per_kcycle,1000
+saida_pdet_eco,bench_cycles,23998
+saida_pdet_eco,bench_cycles_per_bin,1
+saida_pdet_eco,burst_throughput_per_kcycle,1000
+saida_pdet_eco,cell_area_um2,9990.39
+saida_pdet_eco,core_area_um2,107057
+saida_pdet_eco,die_area_um2,110787
+saida_pdet_eco,excepted_endpoints,830
+saida_pdet_eco,exceptions,18
+saida_pdet_eco,hold_slack_ns,0.013301
+saida_pdet_eco,max_delays_ns,10.909
+saida_pdet_eco,period_ns,0.909
+saida_pdet_eco,power_mw,94.8034
+saida_pdet_eco,setup_slack_ns,0.045716
+saida_pdet_eco,synth_cells,47339
+saida_pdet_eco,timed_endpoints,70217
+saida_pdet_eco,wire_length_um,954738
