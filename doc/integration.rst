@@ -48,9 +48,9 @@ DEF and the delivered SPEF, with the project's constraints.
 The IR report takes the cell and macro power from Liberty at TT and adds 3 mW to each 256x256 bank and
 1.5 mW to each 64x256 macro. Each rail is fed over its M7 straps. The fakeram Liberty exists at the typical
 corner only and the cell power comes from the timer's default activity, so every figure of the report is an
-estimate. On the release 1.1 layout (run r15) it gives 182 mW and a worst drop of 1.94% on VDD and 1.75%
+estimate. On the release 1.2 layout (run r16) it gives 184 mW and a worst drop of 1.95% on VDD and 1.75%
 on VSS, both in the center column below the two 64x256 macros, near (364, 28) um. Sign-off, which takes the
-activity of the workload run (94.5 mW), finds 0.42%. The default activity gives the combinational logic
+activity of the workload run (94.8 mW), finds 0.42%. The default activity gives the combinational logic
 several times the workload's power, so the report's figure is the upper of the two.
 
 ``reduce_stack.tcl`` writes the technology LEF, layer resistances, track script and extraction rules of the
@@ -65,8 +65,8 @@ abstract or the SPEF:
 =========
 
 The block is signed off in the functional mode at SS, TT and FF and in scan shift at SS and FF. The
-figures of this section come from ``make handoff`` and ``make handoff-check`` on the release 1.1 layout
-(run r15), compared with that run's sign-off report.
+figures of this section come from ``make eco-handoff`` and ``make eco-handoff-check`` on the release 1.2
+layout (run r16), compared with that run's sign-off report of the ECO configuration.
 
 2.1 Port budgets
 ----------------
@@ -101,32 +101,32 @@ FF is least, as a plain ``-reference_pin``:
 =========== ===================================================================
 Clock       Reference pin
 =========== ===================================================================
-clk_core    ``u_lane_aligner.gen_lane[2].gen_entry[9].entry[30]$_DFF_P_/CLK``
-clk_link    ``u_packet_fifo.gen_entry[0].entry[57]$_DFF_P_/CLK``
+clk_core    ``u_context_engine.u_context_pipe.bins_s2[53]$_DFF_P_/CLK``
+clk_link    ``u_packet_fifo.gen_entry[1].entry[41]$_DFF_P_/CLK``
 =========== ===================================================================
 
-The register arrivals, midway between early and late, are given in the following table in ps. These are
-the block's clock latencies, which the SoC tree balances against. The reference stands within 0.3 ps of
-the mean at every corner. Release 1.1 reaches its registers 42 ps later at SS than release 1.0 (413.6,
-328.2 and 279.2 ps at SS, TT and FF), because the copies of the pipeline stages' clock gates deepen the
-tree (specification, section 5.3). ``make handoff`` chooses the reference
+The register arrivals of the release 1.2 layout, midway between early and late, are given in the
+following table in ps. These are the block's clock latencies, which the SoC tree balances against. The
+reference stands within 0.3 ps of the mean at every corner. Release 1.1 reaches its registers 42 ps later
+at SS than release 1.0 (413.6, 328.2 and 279.2 ps at SS, TT and FF), because the copies of the pipeline
+stages' clock gates deepen the tree (specification, section 5.3). The ECO of release 1.2 adds 11
+registers on existing leaves and moves the mean by less than 1 ps. ``make handoff`` chooses the reference
 afresh from the final layout and writes it to ``saida_pdet_references.txt``.
 
 ======== ====== ========== ========== ========== ============
 Clock    Corner Earliest   Mean       Latest     Reference
 ======== ====== ========== ========== ========== ============
-clk_core SS     439.9      455.8      473.5      455.8
-clk_core TT     338.2      350.5      369.3      350.5
-clk_core FF     279.6      290.3      308.6      290.3
-clk_link SS     322.0      326.6      329.9      326.3
-clk_link TT     247.7      252.7      256.3      252.7
-clk_link FF     205.1      210.8      214.7      211.0
+clk_core SS     440.1      456.6      476.7      456.7
+clk_core TT     338.3      351.2      371.6      351.1
+clk_core FF     279.8      290.8      310.4      290.7
+clk_link SS     322.8      326.7      330.0      326.4
+clk_link TT     248.2      252.7      256.4      252.7
+clk_link FF     205.5      210.9      214.8      211.1
 ======== ====== ========== ========== ========== ============
 
-The skew from the earliest to the latest register is 33.6, 31.1 and 29.0 ps for clk_core and 7.9, 8.6 and
-9.6 ps for clk_link at SS, TT and FF. Taken with the 5% derates, early at the earliest register and late at
-the latest, as the project's clock report gives it, clk_core spreads 92.3 ps at SS and 63.7 ps at FF, and
-clk_link 52.3 ps and 37.0 ps.
+The skew from the earliest to the latest register is 36.6, 33.3 and 30.7 ps for clk_core and 7.2, 8.3 and
+9.4 ps for clk_link at SS, TT and FF. Taken with the 5% derates, early at the earliest register and late at
+the latest, as the project's clock report gives it, clk_core spreads 94.5 ps at SS, and clk_link 51.6 ps.
 
 2.3 Slacks
 ----------
@@ -135,21 +135,22 @@ Each delivered constraint file is loaded by ``make handoff-check`` in a fresh Op
 corner, with only the delivered netlist and SPEF, the kit's Liberty (with the clock gate copies of section
 2.4) and the macros' Liberty. The worst slacks must stand within 2 ps of the sign-off run's, whose
 ``report.json`` is named by the make variable ``HANDOFF_SIGNOFF`` (default
-``build/signoff/saida_pdet/report.json``). The check fails if that report is missing. The results are given
-in the following table in ps.
+``build/signoff/saida_pdet/report.json``, and the ECO's run for ``make eco-handoff-check``). The check
+fails if that report is missing. The results of the release 1.2 set are given in the following table in
+ps.
 
 ====== ====== ============== ============== ============= ============= ==========
 Mode   Corner Setup sign-off Setup loaded   Hold sign-off Hold loaded   Apart
 ====== ====== ============== ============== ============= ============= ==========
-func   SS     39.41          39.41          35.30         35.30         0.00
-func   TT     184.76         184.76         21.46         21.46         0.00
-func   FF     224.09         224.09         13.86         13.86         0.00
-shift  SS     5280.33        5280.00        35.30         35.30         0.33
-shift  FF     5625.22        5625.24        13.86         13.86         0.02
+func   SS     45.72          45.72          36.28         36.28         0.00
+func   TT     183.95         183.95         22.75         22.75         0.00
+func   FF     223.35         223.35         13.30         13.30         0.00
+shift  SS     5278.72        5278.47        36.28         36.28         0.25
+shift  FF     5624.48        5624.69        13.30         13.30         0.21
 ====== ====== ============== ============== ============= ============= ==========
 
 The differences come from the fixed reference, which stands a fraction of a ps from the register that
-sign-off picks at each corner. Every hold path keeps at least 13.8 ps at FF, the lane and link inputs
+sign-off picks at each corner. Every hold path keeps at least 13.3 ps at FF, the lane and link inputs
 included, since the ECO stage repairs hold up to 15 ps as the flow reads it (runs r11 and r15). The FFT engines' outputs must
 still hold until the clock edge has reached the block's registers, because the minimum input delay is 0
 from the mean arrival.
