@@ -484,3 +484,78 @@ center register to bank write, address    909 - 30 - 55 ps          about 330 um
 link input to register                    1600 - 800 - 50 = 750 ps  register at the pin
 register to link output                   1600 - 720 - 50 = 830 ps  register at the pin
 ========================================= ========================= ===================================
+
+5.6 Spare cells (changed in release 1.3)
+----------------------------------------
+
+Release 1.3 is the release 1.2 layout with groups of spare cells, so that a later fix can be made in the
+metal layers alone. The spares are placed on the routed release 1.2 database, only where filler stands,
+and no cell of the release moves, changes size or is removed. They change no function.
+
+A group serves a fix of up to about ten gates and two registers inside one unit. Its cells are listed in
+the following table. The library has no two-input multiplexer, so a multiplexer is an AO22 with one
+inverter for the select, as synthesis builds it here. Logic is RVT, as are 97% of the block's registers,
+and the stronger inverter and buffer are LVT for a fix on a late path or a long wire. A threshold flavour
+is a base layer, so a metal-only fix can use only the flavours that the group holds.
+
+============== ======================= ===== ===============================================
+Function       Cell                    Count Tied to
+============== ======================= ===== ===============================================
+inverter       INVx2_ASAP7_75t_R       2     TIELO
+inverter       INVx4_ASAP7_75t_L       1     TIELO
+buffer         BUFx2_ASAP7_75t_R       1     TIEHI
+buffer         BUFx4_ASAP7_75t_L       1     TIEHI
+NAND2          NAND2x1_ASAP7_75t_R     2     TIELO
+NOR2           NOR2x1_ASAP7_75t_R      2     TIELO
+AOI21          AOI21x1_ASAP7_75t_R     1     TIELO
+OAI21          OAI21x1_ASAP7_75t_R     1     TIELO
+AOI22          AOI22x1_ASAP7_75t_R     1     TIEHI
+OAI22          OAI22x1_ASAP7_75t_R     1     TIEHI
+XOR2           XOR2x1_ASAP7_75t_R      1     TIEHI
+XNOR2          XNOR2x1_ASAP7_75t_R     1     TIEHI
+AND-OR (mux)   AO22x1_ASAP7_75t_R      2     TIEHI
+scan flop      SDFHx1_ASAP7_75t_R      2     TIELO (D, SI, SE and CLK)
+tie low        TIELOx1_ASAP7_75t_R     1
+tie high       TIEHIx1_ASAP7_75t_R     1
+============== ======================= ===== ===============================================
+
+A group holds 19 logic cells and 2 tie cells, 9.94 um of row. Every input of a spare is tied through a tie
+cell of its own group, never left floating, so that a fix cuts one short wire per pin. The low tie takes 25
+inputs and the high tie 22, so each tie net stays within its group. Outputs are left unconnected. The
+spares and their tie nets are dont_touch, so that no later repair buffers or resizes them.
+
+The group has no clock gate. A fix that needs a new enable builds it from a spare flop and an AO22 as a
+hold multiplexer, which leaves the clock tree alone, while a new gated branch would need a balance that
+metal alone cannot give. The spare flops have their clock pin tied low and stand outside the scan chains.
+On the tree they would add 110 sinks to its leaf nets and change the release's tree for registers that
+hold nothing. A fix that uses a spare flop connects its clock pin to the nearest leaf net of clk_core (or
+of clk_link in the center column), and stitches it into a chain by moving one chain link: the flop's SI
+takes the QN that fed the next flop of the chain, and that flop's SI takes the spare's QN. The chain list
+and the scan shift simulation then follow the fix.
+
+Count and spread follow from the placed logic. The spares are about 2% of the 57,796 routed cells of
+release 1.2, which gives 55 groups (1,155 cells). Every logic cell (filler, tap and tie cells aside) must
+lie within 30 um, center to center in a straight line, of a complete group, whose center is the mean of
+its cells' centers and whose cells lie within 10 um of it. The group centers come from a greedy cover of
+the logic cells on a 1 um grid. Each group goes where it reaches the most cells that no group reaches
+yet, and the reach is the smallest, in steps of 0.5 um up to 30 um, at which 55 groups reach every
+logic cell. Groups left over, if any, go where most logic cells have no group within half the reach. A
+center must lie inside the core rows, clear of the macros' halos, at least 12 um from another center and
+out of the pin channels' mouths, that is the lower 30 um of each channel and the 15 um of rows beneath
+it, where the route overflow of the release stands. In the upper part of a channel a group may stand,
+because the address and control logic and the hold buffers of the banks' upper pins lie more than 30 um
+from any place outside the channel. The cover puts the groups along the lanes' input registers on the
+south edge, over the combiner, detector and updater under the center column, under and between the
+stream table and the report buffer, and two in the upper part of each pin channel.
+
+A group's cells go into the filler nearest to its center, largest first. Only the filler under a spare is
+taken out, and the rest of each gap is filled again. Spares are named ``spare_G_ROLE`` with the group
+index G and the role in the group (for example ``spare_12_nand0``), and their tie nets
+``spare_G_tielo_net`` and ``spare_G_tiehi_net``.
+
+A metal-only fix on release 1.3 may change wires and vias on M1 to M7 and the pins of the spares that it
+uses. It places, moves, resizes and removes no cell, filler included, and leaves the cells' own layouts
+and every base layer as they are. The fix is written as a patch of the RTL and a gate-level patch mapped
+onto the spares of the nearest groups. Its layout step disconnects the chosen spares' inputs from their
+tie nets, connects them to the fix's nets, takes the wires of every changed net away and routes those nets
+again incrementally, and its sign-off keeps the base layers of the release 1.3 layout.
