@@ -91,6 +91,8 @@ eco-patch: $(ECO_PATCH_FILE)
 
 include tools/eco.mk
 
+# The stamps take names of their own, because the hand-off rules run the
+# flow's makefile on this folder, whose stages have stamps of their own.
 ECO_STAMPS  := $(ECO_LAYOUT)/stamps
 ECO_COMMON  := eco/eco_setup.tcl $(BLOCK_DIR)/setup.tcl $(FLOW_LIB) $(PLATFORM_FILES) $(SDC_FUNC) tools/tools.mk \
                tools/eco.mk $(ECO_REPAIR_SETTINGS)
@@ -107,48 +109,48 @@ ECO_FINAL_INPUTS  := $(ECO_LAYOUT)/eco_4_repair.odb eco/eco_final.tcl $(ECO_BASE
 
 $(ECO_LAYOUT)/%: FLOW_LOGS := $(ECO_LAYOUT)/logs
 
-$(ECO_STAMPS)/signals.md5: $(ECO_BASE_MISSING) FORCE
+$(ECO_STAMPS)/eco_signals.md5: $(ECO_BASE_MISSING) FORCE
 	$(call write_stamp,$(ECO_SIGNAL_INPUTS))
 
-$(ECO_STAMPS)/patch.md5: $(ECO_PATCH_FILE) $(ECO_LAYOUT)/eco_0_signals.txt FORCE
+$(ECO_STAMPS)/eco_patch.md5: $(ECO_PATCH_FILE) $(ECO_LAYOUT)/eco_0_signals.txt FORCE
 	$(call write_stamp,$(ECO_PATCH_INPUTS))
 
-$(ECO_STAMPS)/place.md5: $(ECO_LAYOUT)/eco_1_patch.odb FORCE
+$(ECO_STAMPS)/eco_place.md5: $(ECO_LAYOUT)/eco_1_patch.odb FORCE
 	$(call write_stamp,$(ECO_PLACE_INPUTS))
 
-$(ECO_STAMPS)/route.md5: $(ECO_LAYOUT)/eco_2_place.odb FORCE
+$(ECO_STAMPS)/eco_route.md5: $(ECO_LAYOUT)/eco_2_place.odb FORCE
 	$(call write_stamp,$(ECO_ROUTE_INPUTS))
 
-$(ECO_STAMPS)/repair.md5: $(ECO_LAYOUT)/eco_3_route.odb FORCE
+$(ECO_STAMPS)/eco_repair.md5: $(ECO_LAYOUT)/eco_3_route.odb FORCE
 	$(call write_stamp,$(ECO_REPAIR_INPUTS))
 
-$(ECO_STAMPS)/final.md5: $(ECO_LAYOUT)/eco_4_repair.odb FORCE
+$(ECO_STAMPS)/eco_final.md5: $(ECO_LAYOUT)/eco_4_repair.odb FORCE
 	$(call write_stamp,$(ECO_FINAL_INPUTS))
 
 # The layout's repair left some base cells driving another signal than
 # synthesis gave them, which the patch must not read.
-$(ECO_LAYOUT)/eco_0_signals.txt: $(ECO_STAMPS)/signals.md5
+$(ECO_LAYOUT)/eco_0_signals.txt: $(ECO_STAMPS)/eco_signals.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call timed_stage,eco_0_signals,python3 eco/base_signals.py --synthesized $(ECO_BASE)/1_synth.v \
 	    --routed $(ECO_BASE)/6_final.v --lef $(ECO_PATCH_LEFS) --liberty $(ECO_PATCH_LIBERTY) --out $@)
 
-$(ECO_LAYOUT)/eco_1_patch.odb $(ECO_LAYOUT)/scan_chains.txt &: $(ECO_STAMPS)/patch.md5
+$(ECO_LAYOUT)/eco_1_patch.odb $(ECO_LAYOUT)/scan_chains.txt &: $(ECO_STAMPS)/eco_patch.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call timed_stage,eco_1_patch,$(ECO_STAGE) eco/eco_patch.tcl)
 
-$(ECO_LAYOUT)/eco_2_place.odb: $(ECO_STAMPS)/place.md5
+$(ECO_LAYOUT)/eco_2_place.odb: $(ECO_STAMPS)/eco_place.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call timed_stage,eco_2_place,$(ECO_STAGE) eco/eco_place.tcl)
 
-$(ECO_LAYOUT)/eco_3_route.odb: $(ECO_STAMPS)/route.md5
+$(ECO_LAYOUT)/eco_3_route.odb: $(ECO_STAMPS)/eco_route.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call timed_stage,eco_3_route,$(ECO_STAGE) eco/eco_route.tcl)
 
-$(ECO_LAYOUT)/eco_4_repair.odb: $(ECO_STAMPS)/repair.md5
+$(ECO_LAYOUT)/eco_4_repair.odb: $(ECO_STAMPS)/eco_repair.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call timed_stage,eco_4_repair,$(ECO_STAGE) eco/eco_repair.tcl)
 
-$(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v &: $(ECO_STAMPS)/final.md5
+$(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v &: $(ECO_STAMPS)/eco_final.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call timed_stage,eco_5_final,$(ECO_STAGE) eco/eco_final.tcl)
 
@@ -163,10 +165,10 @@ eco-layout: $(ECO_LAYOUT)/6_final.odb
 
 ECO_GDS_INPUTS := $(ECO_LAYOUT)/6_final.def flow/lib/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(GDS_LEFS) $(KIT_GDS)
 
-$(ECO_STAMPS)/gds.md5: $(ECO_LAYOUT)/6_final.def FORCE
+$(ECO_STAMPS)/eco_gds.md5: $(ECO_LAYOUT)/6_final.def FORCE
 	$(call write_stamp,$(ECO_GDS_INPUTS))
 
-$(ECO_LAYOUT)/6_final.gds: $(ECO_STAMPS)/gds.md5
+$(ECO_LAYOUT)/6_final.gds: $(ECO_STAMPS)/eco_gds.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call timed_stage,eco_6_gds,$(KLAYOUT) -zz -r flow/lib/gds.py \
 	    -rd def=$(ECO_LAYOUT)/6_final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
