@@ -10,8 +10,10 @@ SIGNOFF_OUT    := build/signoff
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include spare/spare.mk
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco signoff signoff-run scan-check eco-checks clean
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare signoff signoff-run scan-check eco-checks \
+        clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -19,11 +21,12 @@ include eco/eco.mk
 # The function checks and the flow run side by side. The flow's last netlist
 # is proved against the RTL and the placed database is held to the
 # constraints' limits and to the floorplan's own targets. The release 1.2 ECO
-# configuration runs its patched bench.
+# configuration runs its patched bench, and the release 1.3 spare
+# configuration its lock and design.
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
-	$(MAKE) ci-equiv ci-early ci-floorplan ci-eco
+	$(MAKE) ci-equiv ci-early ci-floorplan ci-eco ci-spare
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -38,6 +41,9 @@ ci-early: place
 ci-eco: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco
 
+ci-spare: eco-sources
+	signoff run $(SPARE_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/ci-spare
+
 ci-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BLOCK_BUILD)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
 	    --chains $(BLOCK_BUILD)/3_place_chains.txt
@@ -47,19 +53,22 @@ ci-floorplan: place
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every stage to GDS of the release 1.1 base and of the release 1.2 ECO on it,
-# the whole sign-off run of both configurations, and the project's own checks
-# and the scan shift simulation on the ECO layout. Each result is kept, so
-# that one failure does not hide the others, and the target fails if any of
-# them failed.
+# Every stage to GDS of the release 1.1 base, of the release 1.2 ECO on it and
+# of the release 1.3 spare cells on that, the whole sign-off run of the three
+# configurations, and the project's own checks and the scan shift simulation
+# on the ECO and the spare layouts. Each result is kept, so that one failure
+# does not hide the others, and the target fails if any of them failed.
 
-signoff: gds eco-gds
+signoff: gds eco-gds spare-gds spare-layout
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(ECO_CONFIG) || status=1; \
+	signoff run $(SPARE_CONFIG) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-scan-check || status=1; \
+	$(MAKE) spare-checks || status=1; \
+	$(MAKE) spare-scan-check || status=1; \
 	exit $$status
 
 # The project's own checks on the ECO layout and the patched RTL
