@@ -77,7 +77,7 @@ CHECK_NAMES := slvt power-tracks gds-layers rmw-bound four-state clock-tree
 # Only the spare layout has spare cells, so SPARE_CHECK=1 adds their check
 CHECK_NAMES += $(if $(SPARE_CHECK),spares)
 
-.PHONY: checks checks-faults $(addprefix check-,$(CHECK_NAMES)) check-spares
+.PHONY: checks checks-faults checks-spares-faults $(addprefix check-,$(CHECK_NAMES)) check-spares
 
 # Every check runs, and the summary fails if one of them failed
 checks:
@@ -90,6 +90,9 @@ checks:
 
 checks-faults:
 	bash tests/cases/check_faults.sh $(CHECK_DEF) $(CHECK_GDS)
+
+checks-spares-faults:
+	bash tests/cases/spare_faults.sh $(CHECK_DEF)
 
 # ------------------------------------------------------------------------------
 # Layout checks
