@@ -11,7 +11,7 @@ SPARE_PLAN    := $(SPARE_BUILD)/spare_plan.txt
 SPARE_STAMPS  := $(SPARE_LAYOUT)/stamps
 SPARE_REPORTS := $(SPARE_LAYOUT)/reports
 
-.PHONY: spare-plan spare-layout spare-gds spare-scan-check spare-checks spare-picture \
+.PHONY: spare-plan spare-layout spare-gds spare-scan-check spare-scan-faults spare-checks spare-picture \
         spare-handoff spare-handoff-check
 
 # ------------------------------------------------------------------------------
@@ -112,7 +112,7 @@ spare-layout: $(SPARE_REPORTS)/spare_changes.figures
 # GDS, scan shift, checks and picture
 # ------------------------------------------------------------------------------
 # The same merge as the base's GDS. The chains are those of release 1.2,
-# since the spare flops stay out of them.
+# and the spare flops stand outside them with SE and SI tied low.
 
 SPARE_GDS_INPUTS := $(SPARE_LAYOUT)/6_final.def flow/lib/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(GDS_LEFS) $(KIT_GDS)
 
@@ -130,7 +130,10 @@ spare-gds: $(SPARE_LAYOUT)/6_final.gds
 
 spare-scan-check: $(SPARE_LAYOUT)/6_final.v
 	python3 scripts/scan_shift/scan_shift.py --netlist $(SPARE_LAYOUT)/6_final.v \
-	    --chains $(ECO_LAYOUT)/scan_chains.txt --work $(SPARE_BUILD)/scan_shift
+	    --chains $(ECO_LAYOUT)/scan_chains.txt --unchained 'spare_*' --work $(SPARE_BUILD)/scan_shift
+
+spare-scan-faults: $(SPARE_LAYOUT)/6_final.v
+	bash tests/cases/scan_shift_unchained.sh $(SPARE_LAYOUT)/6_final.v $(ECO_LAYOUT)/scan_chains.txt
 
 # The project's own checks on the spare layout and the release 1.2 RTL, the
 # spare check among them

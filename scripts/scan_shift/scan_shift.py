@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -42,6 +43,8 @@ def parse_arguments():
     parser.add_argument("--work", default="build/scan_shift", help="folder for models and the simulation")
     parser.add_argument("--extra-bits", type=int, default=64, help="bits checked beyond the chain length")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--unchained", default=None,
+                        help="glob of scan flops that stand outside the chains with SE and SI tied low")
     return parser.parse_args()
 
 
@@ -207,6 +210,35 @@ def write_models(netlist_text, kit_dir, work):
 
 
 # ------------------------------------------------------------------------------
+# Flops outside the chains
+# ------------------------------------------------------------------------------
+# Spare flops stand outside the chains. Each must have SE and SI on a net
+# that a tie-low cell drives, so that it never loads a chain in shift.
+
+def unchained_flops(netlist_text, pattern, chains):
+    if pattern is None:
+        return 0
+    tie_low = set(re.findall(r"^\s*TIELO\w+\s+\S+\s*\(\s*\.L\((\S+?)\)\s*\);", netlist_text, re.M))
+    chained = set(line.split()[2] for line in chains.read_text().splitlines()
+                  if line.split() and not line.startswith("#"))
+    count = 0
+    for cell, name, body in re.findall(r"^\s*(SDFH\w+)\s+(\S+)\s*\((.*?)\);", netlist_text, re.M | re.S):
+        if not fnmatch.fnmatchcase(name, pattern):
+            continue
+        if name in chained:
+            fail(f"{name} is in the chain list and matches the unchained pattern {pattern}")
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\S*?)\s*\)", body))
+        for pin in ("SE", "SI"):
+            if pins.get(pin) not in tie_low:
+                fail(f"unchained flop {name} has {pin} on {pins.get(pin) or 'no net'}, not on a tie-low net")
+        count += 1
+    if count == 0:
+        fail(f"no scan flop matches the unchained pattern {pattern}")
+    print(f"unchained    {count} scan flops matching {pattern}, SE and SI tied low")
+    return count
+
+
+# ------------------------------------------------------------------------------
 # Build and run
 # ------------------------------------------------------------------------------
 
@@ -225,8 +257,10 @@ def main():
 
     netlist_text = netlist.read_text()
     scan_cells = len(re.findall(r"^\s*SDFH\w+\s", netlist_text, re.M))
-    if scan_cells != sum(lengths):
-        fail(f"netlist has {scan_cells} scan flops, the chain list {sum(lengths)}")
+    unchained = unchained_flops(netlist_text, arguments.unchained, chains)
+    if scan_cells - unchained != sum(lengths):
+        fail(f"netlist has {scan_cells} scan flops, {unchained} of them outside the chains, "
+             f"the chain list {sum(lengths)}")
 
     work.mkdir(parents=True, exist_ok=True)
     models, used = write_models(netlist_text, kit_dir / "stdcell", work)
