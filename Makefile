@@ -73,7 +73,7 @@ signoff: gds eco-gds spare-gds spare-layout
 
 # The project's own checks on the ECO layout and the patched RTL
 eco-checks:
-	$(MAKE) checks DESIGN_JSON=$(ECO_DESIGN) BLOCK_BUILD=$(ECO_LAYOUT) CHECKS_BUILD=$(ECO_BUILD)/checks
+	$(MAKE) checks FLOW_STAGES=0 DESIGN_JSON=$(ECO_DESIGN) BLOCK_BUILD=$(ECO_LAYOUT) CHECKS_BUILD=$(ECO_BUILD)/checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)

@@ -205,11 +205,11 @@ ECO_FINAL_VIEWS := $(addprefix $(ECO_LAYOUT)/6_final.,odb def v gds)
 .PHONY: eco-handoff eco-handoff-check
 
 eco-handoff: $(ECO_FINAL_VIEWS)
-	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FINAL_VIEWS)) handoff BLOCK_BUILD=$(ECO_LAYOUT) \
+	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FINAL_VIEWS)) handoff FLOW_STAGES=0 BLOCK_BUILD=$(ECO_LAYOUT) \
 	    HANDOFF_CONFIG=$(ECO_CONFIG) HANDOFF_BUILD=$(ECO_BUILD)/handoff
 
 eco-handoff-check: $(ECO_FINAL_VIEWS)
-	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FINAL_VIEWS)) handoff-check BLOCK_BUILD=$(ECO_LAYOUT) \
+	$(MAKE) --no-print-directory $(addprefix -o ,$(ECO_FINAL_VIEWS)) handoff-check FLOW_STAGES=0 BLOCK_BUILD=$(ECO_LAYOUT) \
 	    HANDOFF_CONFIG=$(ECO_CONFIG) HANDOFF_BUILD=$(ECO_BUILD)/handoff \
 	    HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/saida_pdet_eco/report.json
 

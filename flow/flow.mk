@@ -9,6 +9,11 @@ PLATFORM_BUILD ?= build/platform
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_THREADS   := 8
 
+# With FLOW_STAGES=0 the layout stage rules are left out, for a call that
+# reads the final views of another folder (an ECO's) whose own rules make
+# them, so that neither the flow's rules nor make's warnings touch it.
+FLOW_STAGES    ?= 1
+
 DESIGN_TOP   := $(shell tclsh flow/lib/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
 RTL_FILES    := $(shell tclsh flow/lib/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
 RTL_INCLUDES := $(shell tclsh flow/lib/design_json.tcl $(DESIGN_JSON) inc 2>/dev/null)
@@ -87,6 +92,7 @@ FLOORPLAN_INPUTS := $(BLOCK_BUILD)/1_synth.v $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)
 PLACE_INPUTS     := $(BLOCK_BUILD)/2_floorplan.odb $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/place.tcl \
                     $(wildcard $(BLOCK_DIR)/scan_swap.tcl $(BLOCK_DIR)/scan_stitch.tcl) $(FLOW_LIB)
 
+ifeq ($(FLOW_STAGES),1)
 $(FLOW_STAMPS)/synth.md5: $(PLATFORM_FILES) FORCE
 	$(call write_stamp,$(SYNTH_INPUTS))
 
@@ -145,6 +151,7 @@ $(BLOCK_BUILD)/5_eco.odb: $(FLOW_STAMPS)/eco.md5
 $(BLOCK_BUILD)/6_final.odb $(BLOCK_BUILD)/6_final.def $(BLOCK_BUILD)/6_final.v &: $(FLOW_STAMPS)/final.md5
 	@mkdir -p $(FLOW_LOGS)
 	$(call timed_stage,6_final,$(PNR_STAGE) $(BLOCK_DIR)/final.tcl)
+endif
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -160,6 +167,7 @@ GDS_LEFS     := $(PLATFORM_BUILD)/asap7_tech_1x_201209_m7.lef \
                 $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
 GDS_INPUTS   := $(BLOCK_BUILD)/6_final.def flow/lib/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(GDS_LEFS) $(KIT_GDS)
 
+ifeq ($(FLOW_STAGES),1)
 $(FLOW_STAMPS)/gds.md5: $(BLOCK_BUILD)/6_final.def FORCE
 	$(call write_stamp,$(GDS_INPUTS))
 
@@ -169,6 +177,7 @@ $(BLOCK_BUILD)/6_final.gds: $(FLOW_STAMPS)/gds.md5
 	    -rd def=$(BLOCK_BUILD)/6_final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
 	    -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(KIT_GDS)" \
 	    -rd allow_empty="fakeram7_.*")
+endif
 
 flow-clean:
 	rm -rf $(BLOCK_BUILD) $(PLATFORM_BUILD)

@@ -11,7 +11,8 @@ SPARE_PLAN    := $(SPARE_BUILD)/spare_plan.txt
 SPARE_STAMPS  := $(SPARE_LAYOUT)/stamps
 SPARE_REPORTS := $(SPARE_LAYOUT)/reports
 
-.PHONY: spare-plan spare-layout spare-gds spare-scan-check spare-scan-faults spare-checks spare-picture \
+.PHONY: spare-plan spare-layout spare-gds spare-scan-check spare-scan-faults spare-checks spare-checks-faults \
+        spare-picture \
         spare-handoff spare-handoff-check
 
 # ------------------------------------------------------------------------------
@@ -138,7 +139,10 @@ spare-scan-faults: $(SPARE_LAYOUT)/6_final.v
 # The project's own checks on the spare layout and the release 1.2 RTL, the
 # spare check among them
 spare-checks:
-	$(MAKE) checks DESIGN_JSON=$(ECO_DESIGN) BLOCK_BUILD=$(SPARE_LAYOUT) CHECKS_BUILD=$(SPARE_BUILD)/checks SPARE_CHECK=1
+	$(MAKE) checks FLOW_STAGES=0 DESIGN_JSON=$(ECO_DESIGN) BLOCK_BUILD=$(SPARE_LAYOUT) CHECKS_BUILD=$(SPARE_BUILD)/checks SPARE_CHECK=1
+
+spare-checks-faults: $(SPARE_LAYOUT)/6_final.def
+	$(MAKE) checks-spares-faults CHECK_DEF=$(SPARE_LAYOUT)/6_final.def
 
 spare-picture: $(SPARE_LAYOUT)/6_final.def
 	python3 spare/spare_picture.py --def $< --lef $(SPARE_PLAN_LEFS) --reach $(SPARE_REACH_UM) \
@@ -151,10 +155,10 @@ spare-picture: $(SPARE_LAYOUT)/6_final.def
 SPARE_FINAL_VIEWS := $(addprefix $(SPARE_LAYOUT)/6_final.,odb def v gds)
 
 spare-handoff: $(SPARE_FINAL_VIEWS)
-	$(MAKE) --no-print-directory $(addprefix -o ,$(SPARE_FINAL_VIEWS)) handoff BLOCK_BUILD=$(SPARE_LAYOUT) \
+	$(MAKE) --no-print-directory $(addprefix -o ,$(SPARE_FINAL_VIEWS)) handoff FLOW_STAGES=0 BLOCK_BUILD=$(SPARE_LAYOUT) \
 	    HANDOFF_CONFIG=$(SPARE_CONFIG) HANDOFF_BUILD=$(SPARE_BUILD)/handoff
 
 spare-handoff-check: $(SPARE_FINAL_VIEWS)
-	$(MAKE) --no-print-directory $(addprefix -o ,$(SPARE_FINAL_VIEWS)) handoff-check BLOCK_BUILD=$(SPARE_LAYOUT) \
+	$(MAKE) --no-print-directory $(addprefix -o ,$(SPARE_FINAL_VIEWS)) handoff-check FLOW_STAGES=0 BLOCK_BUILD=$(SPARE_LAYOUT) \
 	    HANDOFF_CONFIG=$(SPARE_CONFIG) HANDOFF_BUILD=$(SPARE_BUILD)/handoff \
 	    HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/saida_pdet_spare/report.json
