@@ -236,3 +236,55 @@ The M7 straps are the supply pins. The block's static drop is budgeted at 3% of 
 with 3 mW per context bank and 1.5 mW per 64x256 macro on top of the macros' Liberty power. In a hierarchy
 the drops of the levels add, so the SoC grid above must keep its own share within the chip's budget less
 this block's.
+
+8. Spare cells and metal-only fixes
+===================================
+
+From release 1.3 the layout holds 55 groups of spare cells, so that a later fix can be made in the metal
+layers alone (specification, section 5.6). Each group holds the cells in the following table, 21 cells in
+9.9 um of row, and every logic cell of the block lies within 30 um of a group's center.
+
+===================== ======================= ===== ============
+Function              Cell                    Count In block
+===================== ======================= ===== ============
+inverter              INVx2_ASAP7_75t_R       2     110
+inverter              INVx4_ASAP7_75t_L       1     55
+buffer                BUFx2_ASAP7_75t_R       1     55
+buffer                BUFx4_ASAP7_75t_L       1     55
+NAND2                 NAND2x1_ASAP7_75t_R     2     110
+NOR2                  NOR2x1_ASAP7_75t_R      2     110
+AOI21, OAI21          AOI21x1, OAI21x1 (R)    1 + 1 55 + 55
+AOI22, OAI22          AOI22x1, OAI22x1 (R)    1 + 1 55 + 55
+XOR2, XNOR2           XOR2x1, XNOR2x1 (R)     1 + 1 55 + 55
+AND-OR (mux)          AO22x1_ASAP7_75t_R      2     110
+scan flop             SDFHx1_ASAP7_75t_R      2     110
+tie low, tie high     TIELOx1, TIEHIx1 (R)    1 + 1 55 + 55
+===================== ======================= ===== ============
+
+The groups stand by region as listed in the following table (plan of run r17).
+
+========================================================================== ======
+Region                                                                     Groups
+========================================================================== ======
+lane input registers along the south edge (y below 15 um)                  12
+combiner, detector and updater under the center (x 220 to 480 um)          12
+logic under the west banks (x below 220 um)                                7
+logic under the east banks (x above 480 um)                                3
+center column beside, between and above the stream table and report buffer 7
+upper part of the pin channels, two in each inner channel, one in each end 14
+========================================================================== ======
+
+Every spare input is tied to its group's TIELO or TIEHI, every output is open, and the spare flops have
+their clock pin tied low and stand outside the scan chains. Spares are named ``spare_G_ROLE`` (for example
+``spare_12_nand0``) and their tie nets ``spare_G_tielo_net`` and ``spare_G_tiehi_net``, so that a fix
+finds them by pattern.
+
+A metal-only fix is requested as an RTL change of the block, with the failing case it cures. The block
+owner maps it onto the spares of the groups nearest to the logic that it changes and makes it on the
+release 1.3 database. The fix disconnects each used spare input from its tie net and connects it to the
+fix's net, removes the wires of every net whose pins changed, routes those nets again incrementally and
+repairs only the paths that the fix changed. A spare flop gets its clock from the nearest leaf net of its
+clock and joins a scan chain by moving one chain link. The fix has its own sign-off configuration, which
+keeps the base layers of release 1.3 (the same cells, filler included, in the same places), so that only
+the masks of M1 to M7 and their vias change. An integrator then receives new GDS, netlist, SPEF, timing
+views and constraints, with the abstract, pins and supply straps unchanged.

@@ -546,7 +546,7 @@ it, where the route overflow of the release stands. In the upper part of a chann
 because the address and control logic and the hold buffers of the banks' upper pins lie more than 30 um
 from any place outside the channel. The cover puts the groups along the lanes' input registers on the
 south edge, over the combiner, detector and updater under the center column, under and between the
-stream table and the report buffer, and two in the upper part of each pin channel.
+stream table and the report buffer, and one or two in the upper part of each pin channel.
 
 A group's cells go into the filler nearest to its center, largest first. Only the filler under a spare is
 taken out, and the rest of each gap is filled again. Spares are named ``spare_G_ROLE`` with the group
