@@ -6,8 +6,9 @@
 FORMAL_BUILD     := build/formal
 EDGE_STORE_CASE  := tests/cases/edge_store_history
 EDGE_STORE_RTL   := $(ECO_SOURCES)/rtl
-EDGE_STORE_FILES := context_sequencer.sv clock_gate.sv detector.sv edge_store.sv
-EDGE_STORE_CASES := $(addprefix $(EDGE_STORE_CASE)/,edge_store_miter.sv cell_boxes.sv clock_gate_enables.py)
+EDGE_STORE_FILES := context_sequencer.sv stream_table.sv table_ram.sv clock_gate.sv detector.sv edge_store.sv
+EDGE_STORE_CASES := $(addprefix $(EDGE_STORE_CASE)/,edge_store_miter.sv detector_miter.sv cell_boxes.sv \
+                      clock_gate_enables.py)
 
 .PHONY: prove-edge-store prove-edge-store-fault
 
@@ -15,8 +16,8 @@ EDGE_STORE_CASES := $(addprefix $(EDGE_STORE_CASE)/,edge_store_miter.sv cell_box
 # Edge store history
 # ------------------------------------------------------------------------------
 # The mutated edge store and a detector that uses it are renamed copies, so
-# that both detectors elaborate side by side. Only a PASS in the status file
-# passes; a fail, time-out or undecided proof stops make.
+# that both detectors elaborate side by side. Both tasks must end with PASS in
+# their status files; a fail, time-out or undecided proof stops make.
 
 define prove_edge_store
 	rm -rf $(2)
@@ -32,8 +33,9 @@ define prove_edge_store
 	grep -q '^module edge_store_mutant (' $(2)/src/edge_store_mutant.sv
 	grep -q '^  edge_store_mutant u_edge_store (' $(2)/src/detector_mutant.sv
 	cp $(EDGE_STORE_CASE)/edge_store.sby $(2)/
-	cd $(2) && TMPDIR=/tmp sby -f edge_store.sby > sby.log 2>&1 || { tail -n 5 sby.log; exit 1; }
-	grep -q '^PASS' $(2)/edge_store/status
+	cd $(2) && TMPDIR=/tmp sby -j 2 -f edge_store.sby > sby.log 2>&1 || { grep 'DONE\|failed assertion' sby.log; exit 1; }
+	grep -q '^PASS' $(2)/edge_store_reader/status
+	grep -q '^PASS' $(2)/edge_store_outputs/status
 	grep 'DONE\|summary: Elapsed clock' $(2)/sby.log
 endef
 
