@@ -10,6 +10,7 @@ SIGNOFF_OUT    := build/signoff
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/formal.mk
 include spare/spare.mk
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare signoff signoff-run scan-check eco-checks \

@@ -33,3 +33,20 @@ saida_pdet_eco,setup_slack_ns,0.045716
 saida_pdet_eco,synth_cells,47339
 saida_pdet_eco,timed_endpoints,70217
 saida_pdet_eco,wire_length_um,954738
+saida_pdet_spare,bench_bins_per_kcycle,1000
+saida_pdet_spare,bench_cycles,23998
+saida_pdet_spare,bench_cycles_per_bin,1
+saida_pdet_spare,burst_throughput_per_kcycle,1000
+saida_pdet_spare,cell_area_um2,10137.9
+saida_pdet_spare,core_area_um2,107057
+saida_pdet_spare,die_area_um2,110787
+saida_pdet_spare,excepted_endpoints,830
+saida_pdet_spare,exceptions,18
+saida_pdet_spare,hold_slack_ns,0.013285
+saida_pdet_spare,max_delays_ns,10.909
+saida_pdet_spare,period_ns,0.909
+saida_pdet_spare,power_mw,94.8049
+saida_pdet_spare,setup_slack_ns,0.045716
+saida_pdet_spare,synth_cells,47339
+saida_pdet_spare,timed_endpoints,70217
+saida_pdet_spare,wire_length_um,955490
