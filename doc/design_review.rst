@@ -203,9 +203,9 @@ specification by the stream's first entry                 the first entry's writ
 edge-store drop had no end in time                        fixed: writes at ``b + 1`` to          bench
                                                           ``L + 10`` drop it, and the store's    ``write_timing``
                                                           write and read edges are given
-a stream whose length changes while its bursts arrive     stated in the specification and the    not driven
-can compare its first bin with a last bin of the old      integration notes: change a length
-length once                                               only while the bursts are stopped
+a stream whose length changes while its bursts arrive     stated in the specification and the    bench
+can compare its first bin with a last bin of the old      integration notes: change a length     ``write_meetings``
+length once                                               only while the bursts are stopped      (release 1.3)
 latency figures disagreed by one cycle and left out the   fixed: one figure in section 1.8,      bench
 synchronizer's extra cycle                                counted from the decoder edge ``K``    ``write_timing``
 status report behind a write no longer marks the end of   stated in section 1.8, the interface   bench
@@ -217,3 +217,33 @@ was not given                                             edge after it took eff
 The reviewer found every other case sound, among them two and four writes to one entry, writes at the
 link's full packet rate with no hold, a clear next to a write, and a core or link reset with a write
 waiting.
+
+8. Release 1.3: open edges of release 1.2
+=========================================
+
+The bench of release 1.2 kept parallel readings where the documents left an edge open. Each edge was
+settled from the release 1.2 RTL, by reading it and by simulation with the decoder, the table port and
+the synchronizer observed, and the outcome now stands in the interface description (section 4) as
+release 1.3 wording of release 1.2 behaviour. The bench's model takes that one outcome and the bench
+fails when the model opens a second reading. None of the outcomes is one that software should not see,
+so release 1.3 adds no finding for the metal-only fix. The cases are listed in the following table.
+
+========================================================= ====================================== ==================
+Case                                                      Release 1.2 behaviour                  Covered by
+========================================================= ====================================== ==================
+edge at which the decoder takes the packet behind a       the edge after the status report       every bench run
+status request                                            enters the buffer                      (one reading)
+edge at which the decoder takes the packet behind a       the second edge after the bank         bench
+clear                                                     captures the clear's last tag          ``write_meetings``
+a floor write-back that a stream write dropped, for a     never counts, and never takes a port   bench
+later write's port rule and for the table-port hold       edge                                   ``write_timing``,
+                                                                                                 ``workload``
+late cycle of the crossing FIFO's synchronizer            never in simulation; in silicon one    every bench run
+                                                          edge free with the clock phase, which  (one reading)
+                                                          the latency bound already allows
+a stream whose length is cut while its bursts arrive      as specified: the next first bin is    bench
+                                                          compared once with the old length's    ``write_meetings``
+                                                          last bin, and is a peak one burst
+                                                          later
+========================================================= ====================================== ==================
+

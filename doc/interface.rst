@@ -111,12 +111,36 @@ stream write and a bin of the entry issued later     a run whose first bin is is
                                                      which the write takes effect uses the written values
 stream write and a floor write-back of the entry     the write-back is written first, then the write; one
                                                      produced at the write's edge or later is dropped
+stream write and a floor write-back that an earlier  the dropped write-back never enters the table's
+stream write dropped (release 1.3 wording of         buffer, so it neither keeps the write off the table's
+release 1.2 behaviour)                               port (section 2.3 of the specification) nor counts as
+                                                     waiting for the table-port hold
 stream writes at the link's full packet rate to      no bin is held; each write takes effect at most 12
 entries of live streams (changed in release 1.2)     clk_core edges after it reaches the core's decoder, and
                                                      later packets wait in the crossing FIFO behind it
+packet written into the crossing FIFO (release 1.3   it reaches the core's decoder at the third clk_core
+wording of release 1.2 behaviour)                    edge after the clk_link edge that writes it (edge K of
+                                                     section 1.8 of the specification), if the decoder is
+                                                     idle. A clk_link edge inside the resolution window of
+                                                     the first synchronizer flop makes K the fourth edge.
+                                                     The edge depends on the phase between the clocks, so
+                                                     software must allow for the fourth. Simulation of the
+                                                     RTL and of the netlists always gives the third.
 status request after a stream write                  its report follows the write's edge; detection reports
                                                      of runs in flight at that edge can follow it
 status request after other packets                   its report is queued after they have all taken effect
+packet behind a status request (release 1.3 wording  the status report enters the report buffer, or is
+of release 1.2 behaviour)                            dropped at a full one, at the first edge from K + 2 on
+                                                     at which no detection report enters, K being the edge
+                                                     at which the request reached the decoder. The decoder
+                                                     is idle again from the edge after that.
+packet behind a clear (release 1.3 wording of        the clear writes its tags in order from edge K + 2 on,
+release 1.2 behaviour)                               each at the first edge that section 2.4 of the
+                                                     specification allows, and takes effect when the bank
+                                                     captures the write of its last tag at the edge after.
+                                                     The decoder is idle again from the second edge after
+                                                     that. A clear whose last tag is below its first and a
+                                                     packet of another opcode leave it idle from K + 1.
 two packets to the same entry or tag                 applied in order, the later one wins
 bank collision (outside the burst contract)          the aligner holds its heads one cycle, counts a hold;
                                                      both neighbours of the held bin's gap are edge bins
