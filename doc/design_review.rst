@@ -225,22 +225,26 @@ The bench of release 1.2 kept parallel readings where the documents left an edge
 settled from the release 1.2 RTL, by reading it and by simulation with the decoder, the table port and
 the synchronizer observed, and the outcome now stands in the interface description (section 4) as
 release 1.3 wording of release 1.2 behaviour. The bench's model takes that one outcome and the bench
-fails when the model opens a second reading. None of the outcomes is one that software should not see,
-so release 1.3 adds no finding for the metal-only fix. The cases are listed in the following table.
+fails when the model opens a second reading. Directed trials place a stream write where the status
+edge, the clear edge or the dropped write-back rule decides which run takes the written floor, and the
+bench was seen to fail with the model's status or clear edge one late and with dropped write-backs
+counted. None of the outcomes is one that software should not see, so release 1.3 adds no finding for
+the metal-only fix. The cases are listed in the following table.
 
 ========================================================= ====================================== ==================
 Case                                                      Release 1.2 behaviour                  Covered by
 ========================================================= ====================================== ==================
-edge at which the decoder takes the packet behind a       the edge after the status report       every bench run
-status request                                            enters the buffer                      (one reading)
+edge at which the decoder takes the packet behind a       the edge after the status report       bench
+status request                                            enters the buffer                      ``write_timing``
 edge at which the decoder takes the packet behind a       the second edge after the bank         bench
-clear                                                     captures the clear's last tag          ``write_meetings``
+clear                                                     captures the clear's last tag          ``write_timing``
 a floor write-back that a stream write dropped, for a     never counts, and never takes a port   bench
-later write's port rule and for the table-port hold       edge                                   ``write_timing``,
-                                                                                                 ``workload``
+later write's port rule                                   edge                                   ``write_timing``
+a floor write-back that a stream write dropped, for the   never counts                           not driven
+table-port hold
 late cycle of the crossing FIFO's synchronizer            never in simulation; in silicon one    every bench run
-                                                          edge free with the clock phase, which  (one reading)
-                                                          the latency bound already allows
+                                                          edge free with the clock phase, which  (no second
+                                                          the latency bound already allows       reading)
 a stream whose length is cut while its bursts arrive      as specified: the next first bin is    bench
                                                           compared once with the old length's    ``write_meetings``
                                                           last bin, and is a peak one burst
