@@ -251,3 +251,21 @@ a stream whose length is cut while its bursts arrive      as specified: the next
                                                           later
 ========================================================= ====================================== ==================
 
+9. Release 1.3: redundant logic found by proof
+==============================================
+
+Mutation testing of release 1.2 left mutant 91 alive in the new edge-store logic. The mutated netlist
+takes the compare out of one history tap only, tap 1 of the recent-invalidation check, which run r16 had
+read as all nine taps. ``make prove-edge-store`` proves with SymbiYosys (abc pdr, and abc scorr then pdr)
+that the detector's reading of the edge store and every detector output are the same with and without
+it, and the same proof fails on an inverted compare (run r17). The finding is listed in the following
+table.
+
+========================================================= ====================================== ==================
+Case                                                      Fix or state                           Covered by
+========================================================= ====================================== ==================
+history tap 1 of the edge store's recent-invalidation     redundant compare, open for the        proof
+check (``history_entry[1] == recent_entry``): tap 0 or    metal-only fix or the next RTL         ``prove-edge-``
+tap 2 of the same run, or the write block of a run of one release                                ``store``
+bin, covers every write that it flags; failing case none
+========================================================= ====================================== ==================

@@ -188,8 +188,13 @@ stream writes and clears.
 
 A packet accepted at a clk_link edge is written into the crossing FIFO at the next clk_link edge and
 reaches the core's decoder at the third clk_core edge after that one, ``K``, if the decoder is idle. A
-synchronizer that resolves late makes it the fourth. After a stream write the decoder is idle again from
-the second edge after the write took effect. A stream write takes effect at the first edge ``W > K`` that
+clk_link edge inside the resolution window of the synchronizer's first flop makes it the fourth. Which of
+the two occurs depends on the phase between the clocks, and simulation always gives the third. The decoder
+is idle again from the second edge after a stream write took effect, from the second edge after the bank
+captured the write of a clear's last tag, and from the edge after a status report entered the report
+buffer or was dropped at a full one, which is the first edge from ``K + 2`` on at which no detection
+report enters. A clear whose last tag is below its first and a packet of another opcode leave it idle
+from ``K + 1`` (release 1.3 wording of release 1.2 behaviour). A stream write takes effect at the first edge ``W > K`` that
 section 2.3 allows. Inside the burst contract ``W <= K + 12``, so a stream write takes effect at most one
 clk_link cycle plus 16 clk_core cycles (16.1 ns) after its acceptance, the late synchronizer included.
 
@@ -274,7 +279,8 @@ The sequencer holds the issue for one cycle, and counts the hold, in two cases:
 
 * **bank collision**: the bin issued 13 cycles earlier went to the same bank, so its write would be
   captured in the cycle of this read;
-* **table port**: the bin starts a run and two floor write-backs are waiting for the stream table's port.
+* **table port**: the bin starts a run and two floor write-backs that no stream write dropped are waiting
+  for the stream table's port.
 
 A floor write-back is produced 10 cycles after its run's last bin was issued and is written in the first
 cycle in which the table's port does not capture a run's read. Inside the burst contract neither hold
@@ -290,10 +296,14 @@ the write-back of the previous run of its entry if that is produced at an edge u
 write takes the table's port at an edge ``W`` (section 1.8) when
 
 * no run start is issued at ``W - 1``, so the port captures no read at ``W``,
-* every write-back produced before ``W`` has been captured by the table before ``W``,
+* every write-back produced before ``W`` that no stream write dropped has been captured by the table
+  before ``W``,
 * the clear sweep is not running, and
 * no run start of the written entry issued at an edge from ``W - 8`` to ``W - 2`` has a bin of the same
   entry issued before it at ``W - 9`` or later.
+
+A dropped write-back never enters the table's buffer, so it takes no port edge (release 1.3 wording of
+release 1.2 behaviour).
 
 The last condition keeps ``W`` out of the edges at which the floor of an earlier run of the entry is still
 to be forwarded to a run start that began before ``W``, so that such a run start keeps the floor that it
