@@ -9,7 +9,8 @@ straps. These notes give what chip integration needs beyond the interface descri
 1. Views
 ========
 
-The hand-off set is built by ``make handoff`` into ``build/handoff/`` from the final database. It contains
+The hand-off set is built by ``make handoff`` into ``build/handoff/`` from the final database, and that of
+release 1.3 by ``make spare-handoff`` into ``build/spare/handoff/`` from the spare layout. It contains
 the views, reports and scripts in the following table, and ``MANIFEST.txt``, which gives each file's size and
 md5 sum, the stage that made it and the commit and tree state at that time.
 
@@ -48,8 +49,8 @@ DEF and the delivered SPEF, with the project's constraints.
 The IR report takes the cell and macro power from Liberty at TT and adds 3 mW to each 256x256 bank and
 1.5 mW to each 64x256 macro. Each rail is fed over its M7 straps. The fakeram Liberty exists at the typical
 corner only and the cell power comes from the timer's default activity, so every figure of the report is an
-estimate. On the release 1.2 layout (run r16) it gives 184 mW and a worst drop of 1.95% on VDD and 1.75%
-on VSS, both in the center column below the two 64x256 macros, near (364, 28) um. Sign-off, which takes the
+estimate. On the release 1.3 layout (run r17) it gives 184 mW and a worst drop of 1.95% on VDD and 1.75%
+on VSS, as on release 1.2, both in the center column below the two 64x256 macros, near (364, 28) um. Sign-off, which takes the
 activity of the workload run (94.8 mW), finds 0.42%. The default activity gives the combinational logic
 several times the workload's power, so the report's figure is the upper of the two.
 
@@ -105,12 +106,13 @@ clk_core    ``u_context_engine.u_context_pipe.bins_s2[53]$_DFF_P_/CLK``
 clk_link    ``u_packet_fifo.gen_entry[1].entry[41]$_DFF_P_/CLK``
 =========== ===================================================================
 
-The register arrivals of the release 1.2 layout, midway between early and late, are given in the
+The register arrivals of the release 1.3 layout, midway between early and late, are given in the
 following table in ps. These are the block's clock latencies, which the SoC tree balances against. The
 reference stands within 0.3 ps of the mean at every corner. Release 1.1 reaches its registers 42 ps later
 at SS than release 1.0 (413.6, 328.2 and 279.2 ps at SS, TT and FF), because the copies of the pipeline
 stages' clock gates deepen the tree (specification, section 5.3). The ECO of release 1.2 adds 11
-registers on existing leaves and moves the mean by less than 1 ps. ``make handoff`` chooses the reference
+registers on existing leaves and moves the mean by less than 1 ps. The spare flops of release 1.3 are
+not clocked, and the arrivals are those of release 1.2 to 0.1 ps. ``make handoff`` chooses the reference
 afresh from the final layout and writes it to ``saida_pdet_references.txt``.
 
 ======== ====== ========== ========== ========== ============
@@ -121,7 +123,7 @@ clk_core TT     338.3      351.2      371.6      351.1
 clk_core FF     279.8      290.8      310.4      290.7
 clk_link SS     322.8      326.7      330.0      326.4
 clk_link TT     248.2      252.7      256.4      252.7
-clk_link FF     205.5      210.9      214.8      211.1
+clk_link FF     205.4      210.9      214.8      211.1
 ======== ====== ========== ========== ========== ============
 
 The skew from the earliest to the latest register is 36.6, 33.3 and 30.7 ps for clk_core and 7.2, 8.3 and
@@ -136,17 +138,17 @@ corner, with only the delivered netlist and SPEF, the kit's Liberty (with the cl
 2.4) and the macros' Liberty. The worst slacks must stand within 2 ps of the sign-off run's, whose
 ``report.json`` is named by the make variable ``HANDOFF_SIGNOFF`` (default
 ``build/signoff/saida_pdet/report.json``, and the ECO's run for ``make eco-handoff-check``). The check
-fails if that report is missing. The results of the release 1.2 set are given in the following table in
-ps.
+fails if that report is missing, and ``make spare-handoff-check`` takes the spare configuration's run. The
+results of the release 1.3 set are given in the following table in ps.
 
 ====== ====== ============== ============== ============= ============= ==========
 Mode   Corner Setup sign-off Setup loaded   Hold sign-off Hold loaded   Apart
 ====== ====== ============== ============== ============= ============= ==========
 func   SS     45.72          45.72          36.28         36.28         0.00
-func   TT     183.95         183.95         22.75         22.75         0.00
-func   FF     223.35         223.35         13.30         13.30         0.00
-shift  SS     5278.72        5278.47        36.28         36.28         0.25
-shift  FF     5624.48        5624.69        13.30         13.30         0.21
+func   TT     183.92         183.92         22.78         22.78         0.00
+func   FF     223.31         223.31         13.29         13.29         0.00
+shift  SS     5278.63        5278.37        36.28         36.28         0.25
+shift  FF     5624.43        5624.64        13.29         13.29         0.21
 ====== ====== ============== ============== ============= ============= ==========
 
 The differences come from the fixed reference, which stands a fraction of a ps from the register that
