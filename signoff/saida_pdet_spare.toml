@@ -23,7 +23,9 @@ gds   = "$build/6_final.gds"
 # make from the locked sources and the ECO. Every cell of it keeps its place,
 # size, connections and clock, so that ports, pins, outline, placement, clock
 # tree, logic and netlist are all kept, with the spare cells and their tie
-# nets as the only exceptions.
+# nets as the only exceptions. The check does not compare filler, and a name
+# under except that matches no change fails it, so the 1,035 filler cells
+# taken out under the spares are listed by the stage's reports instead.
 
 [frozen]
 start  = "build/eco/saida_pdet/6_final.def"
