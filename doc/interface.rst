@@ -84,9 +84,17 @@ status          127:124  2
                 15:0     dropped reports
 =============== ======== ========================================================================
 
-The counters are cleared by the core reset. The 16-bit counters stop at 65535. A status report carries the
-counters as they stand when the request takes effect. Reports leave in the order in which they entered the
-report buffer. A detection report enters the buffer one cycle after the bin's decision, a status report
+The counter of bins issued counts from the core reset, modulo 2^32, so software takes differences. The
+four 16-bit counters (changed in release 1.4) count the events of one interval, from the core reset to the
+first status request and then from each status request to the next, and each stops at 65535 within its
+interval. A status request takes effect at one clk_core edge, its snapshot edge (``K + 1`` in the edges of
+section 1.8 of the specification). The report carries every counter as it stood before that edge, and at
+the same edge the four 16-bit counters restart. An event that a counter takes at the snapshot edge is the
+first of the new interval, so every event is counted once, in exactly one report. The core reset clears
+every counter. In releases 1.0 to 1.3 the 16-bit counters were cleared only by the core reset and stayed at
+65535 once they had reached it.
+
+Reports leave in the order in which they entered the report buffer. A detection report enters the buffer one cycle after the bin's decision, a status report
 in the first cycle after its request takes effect in which no detection report enters.
 
 4. Meeting requests
@@ -153,6 +161,21 @@ bin at a full FIFO (overflow)                        counted once; the bin is di
                                                      at the same edge
 mismatch and overflow in the same cycle              both counted, one flush
 report buffer full                                   the new report is dropped and counted
+status request and a counted event at the snapshot   the event is counted in the next interval and shows in
+edge (changed in release 1.4)                        the next status report, not in this one
+status request while a 16-bit counter stands at      the report shows 65535 and the counter restarts at the
+65535 (changed in release 1.4)                       snapshot edge, so events after it are counted again
+two status requests in a row (changed in release     the second takes effect only after the first report
+1.4)                                                 entered the report buffer or was dropped; the second
+                                                     report carries the events between the two snapshot
+                                                     edges
+status report dropped at a full report buffer        the counts of its interval are lost with it; the drop
+(changed in release 1.4)                             is counted in the next interval's dropped reports, so
+                                                     software learns of it from the next status report and
+                                                     from the missing one
+status request and a core reset                      the core reset wins: the counters are cleared, and a
+                                                     request that has not yet entered the report buffer
+                                                     gives no report
 detection and status report in the same cycle        the detection report enters first
 =================================================== ======================================================
 

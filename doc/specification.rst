@@ -231,6 +231,16 @@ Reports enter the report buffer (64 reports) in clk_core, cross through an async
 and leave through an output stage that holds one whole report. A report that finds the buffer full is
 dropped and counted.
 
+Status counters (changed in release 1.4). The counters of FIFO overflows, tag mismatches, hold cycles and
+dropped reports count the events of one interval and stop at 65535 within it. Each event is registered
+first, so a counter takes an event at the edge after the event's own. A status request reaches the decoder
+at ``K`` and takes its snapshot at ``K + 1``. At that edge the report's copy takes the counters as they
+stood before the edge, and each 16-bit counter loads the event that it takes at that edge (one or zero)
+instead of adding it, so the event falls in the new interval. A drop of the status report itself is
+registered after the snapshot edge and counted in the next interval. The core reset has priority over a
+snapshot, clears the counters and withdraws a report that has not entered the buffer. The counter of bins
+issued is not restarted.
+
 2. Pipeline
 ===========
 
