@@ -269,3 +269,54 @@ check (``history_entry[1] == recent_entry``): tap 0 or    metal-only fix or the 
 tap 2 of the same run, or the write block of a run of one release                                ``store``
 bin, covers every write that it flags; failing case none
 ========================================================= ====================================== ==================
+
+10. Release 1.4: status counters that restart
+=============================================
+
+Release 1.3 counts FIFO overflows, tag mismatches, hold cycles and dropped reports in 16-bit counters that
+stop at 65535 and are cleared only by the core reset. Release 1.4 restarts them at each status report's
+snapshot edge (interface, sections 3 and 4, and specification, section 1.8). A reader who had no part in the
+change got the requirements, the interface and the specification, and worked the new rule through them
+edge by edge: a status request and an event at the same edge and one edge on either side, saturation inside
+an interval, two status requests in a row, a status request with a core reset before, at and after the
+snapshot edge, a dropped status report, a link reset alone, and scan shift. The findings are listed in the
+following table. The documents were corrected and the drop's register moved before the RTL patch was
+committed.
+
+========================================================= ====================================== ==================
+Case                                                      Fix or state                           Covered by
+========================================================= ====================================== ==================
+a gateway runs for months: once a 16-bit counter stands   fixed in release 1.4: the four         bench
+at 65535, software sees no new event of its kind without  counters restart at each snapshot      ``intervals``
+a core reset, which also clears the stream table and      edge, metal-only on the release 1.3
+every context                                             spares
+a status request right behind a dropped status report:    fixed: the drop goes to the counters   bench
+the drop passed two registers, was taken at the second    unregistered and is taken at ``S + 1``, ``intervals``
+request's snapshot edge ``S + 2`` and fell one interval   before that snapshot; a pin of one
+late                                                      register moves in metal
+a link reset alone discards a request in the packet       stated in the interface's table: the   not driven
+FIFO (no snapshot) or a report after its snapshot (its    first status report after a link
+counts lost, not counted); software cannot tell which     reset covers an interval of unknown
+                                                          start. A status sequence number needs
+                                                          16 new registers, which a metal-only
+                                                          fix cannot clock
+the edge at which each counter takes its event was not    fixed: a table in section 1.8 of the   bench
+given (overflows and mismatches are taken two edges       specification                          ``intervals``
+after the flush)
+the core reset row promised a report to any request       fixed: only a report that reached the  not driven
+whose report had entered the buffer, but the reset        link's output stage is sent, with its
+clears the buffer                                         interval from before the reset
+"every event is counted once, in exactly one report"      fixed: once, in exactly one interval;  none
+fails at saturation and for lost reports                  lost reports and saturation stated
+the bins difference across a missing status report        stated in the interface                none
+spans two intervals of the 16-bit counts
+after scan shift the counters and the decoder hold        stated: both resets at their minimum   scan shift
+shifted data                                              length before functional traffic       simulation
+                                                          (interface, section 5.5)
+========================================================= ====================================== ==================
+
+The reviewer found the other cases sound: an event one edge before, at and after the snapshot edge is
+counted once, a counter at 65535 reports 65535 and restarts, snapshots of back-to-back requests stand at
+least three edges apart, a core reset at or after the snapshot edge clears the counters and withdraws the
+report, detection reports dropped behind a waiting status report fall in the next interval, and the bins
+counter and the detection sequence numbers keep their release 1.3 behaviour.

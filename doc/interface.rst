@@ -86,11 +86,15 @@ status          127:124  2
 
 The counter of bins issued counts from the core reset, modulo 2^32, so software takes differences. The
 four 16-bit counters (changed in release 1.4) count the events of one interval, from the core reset to the
-first status request and then from each status request to the next, and each stops at 65535 within its
-interval. A status request takes effect at one clk_core edge, its snapshot edge (``K + 1`` in the edges of
-section 1.8 of the specification). The report carries every counter as it stood before that edge, and at
+first status request's snapshot edge and then from each snapshot edge to the next, and each stops at 65535
+within its interval. A status request takes its snapshot at one clk_core edge, ``K + 1`` in the edges of
+section 1.8 of the specification. The report carries every counter as it stood before that edge, and at
 the same edge the four 16-bit counters restart. An event that a counter takes at the snapshot edge is the
-first of the new interval, so every event is counted once, in exactly one report. The core reset clears
+first of the new interval, so every event falls in exactly one interval. The edge at which each counter
+takes its event is given in section 1.8 of the specification. An interval's counts are lost with its
+report when the report is dropped or discarded by a reset (section 4), and events beyond 65535 in one
+interval are not counted. The bins difference between two status reports spans the same edges as the
+second report's 16-bit counts only when no status report is missing between them. The core reset clears
 every counter. In releases 1.0 to 1.3 the 16-bit counters were cleared only by the core reset and stayed at
 65535 once they had reached it.
 
@@ -173,9 +177,22 @@ status report dropped at a full report buffer        the counts of its interval 
 (changed in release 1.4)                             is counted in the next interval's dropped reports, so
                                                      software learns of it from the next status report and
                                                      from the missing one
-status request and a core reset                      the core reset wins: the counters are cleared, and a
-                                                     request that has not yet entered the report buffer
-                                                     gives no report
+status request right behind a dropped status        the drop is taken at the edge after it, before the
+report (changed in release 1.4)                      second request's snapshot edge, so the second report
+                                                     counts it
+status request and a core reset                      the core reset wins and clears the counters. A
+                                                     request gives a report only if its report has reached
+                                                     the link's output stage when the reset is asserted;
+                                                     that report is sent and carries its interval from
+                                                     before the reset
+status request and a link reset alone (release 1.4   a request still in the packet crossing FIFO is
+wording)                                             discarded and takes no snapshot; a report in the
+                                                     report crossing FIFO or the output stage is discarded
+                                                     with its interval's counts, and the drop is not
+                                                     counted. Software cannot tell the two apart, so the
+                                                     first status report after a link reset covers an
+                                                     interval of unknown start and serves only to begin
+                                                     the next one
 detection and status report in the same cycle        the detection report enters first
 =================================================== ======================================================
 
@@ -214,6 +231,13 @@ crossing FIFO take effect. Traffic on the antenna lanes goes on, and the core ke
 
 Both resets together clear every state of the block. Each reset may be released in any order. The first
 access after a reset is accepted in the first cycle in which the ready signal is high.
+
+5.5 After scan shift
+--------------------
+
+Mode ``shift`` leaves every register of the chains, the counters among them, with the shifted data. Both
+resets must be applied at their minimum length before functional traffic, and the first counter interval
+begins at that core reset.
 
 6. Throughput
 =============

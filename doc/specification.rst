@@ -232,14 +232,26 @@ and leave through an output stage that holds one whole report. A report that fin
 dropped and counted.
 
 Status counters (changed in release 1.4). The counters of FIFO overflows, tag mismatches, hold cycles and
-dropped reports count the events of one interval and stop at 65535 within it. Each event is registered
-first, so a counter takes an event at the edge after the event's own. A status request reaches the decoder
-at ``K`` and takes its snapshot at ``K + 1``. At that edge the report's copy takes the counters as they
-stood before the edge, and each 16-bit counter loads the event that it takes at that edge (one or zero)
-instead of adding it, so the event falls in the new interval. A drop of the status report itself is
-registered after the snapshot edge and counted in the next interval. The core reset has priority over a
-snapshot, clears the counters and withdraws a report that has not entered the buffer. The counter of bins
-issued is not restarted.
+dropped reports count the events of one interval and stop at 65535 within it. A status request reaches the
+decoder at ``K`` and takes its snapshot at ``K + 1``. At that edge the report's copy takes the counters as
+they stood before the edge, and each 16-bit counter loads the event that it takes at that edge (one or
+zero) instead of adding it, so the event falls in the new interval. The core reset has priority over a
+snapshot. The counter of bins issued is not restarted. Each counter takes an event at the edge given in the
+following table, where ``E`` is the event's own edge.
+
+==================== ================================================================ ==========
+Counter              Event edge ``E``                                                 Taken at
+==================== ================================================================ ==========
+bins issued          the edge at which the aligner issues the bin                     ``E + 1``
+hold cycles          the edge at which the aligner holds its heads                    ``E + 1``
+FIFO overflows       the edge at which the FIFOs are flushed                          ``E + 2``
+tag mismatches       the edge at which the FIFOs are flushed                          ``E + 2``
+dropped reports      the edge at which a report finds the report buffer full          ``E + 1``
+==================== ================================================================ ==========
+
+A drop was taken at ``E + 2`` before release 1.4. A status report dropped at ``S`` leaves the decoder idle
+from ``S + 1``, so a status request waiting behind it reaches the decoder at ``S + 1`` and takes its
+snapshot at ``S + 2``, after its predecessor's drop has been taken.
 
 2. Pipeline
 ===========
