@@ -12,6 +12,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/formal.mk
 include spare/spare.mk
+include metal/metal.mk
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare signoff signoff-run scan-check eco-checks \
         clean
