@@ -18,13 +18,11 @@ SPARE_REPORTS := $(SPARE_LAYOUT)/reports
 # ------------------------------------------------------------------------------
 # Plan
 # ------------------------------------------------------------------------------
-# Group count, reach and group radius are the specification's. A center
-# keeps the halo and 0.5 um more from a macro, and keeps out of the lower
-# 30 um of each pin channel and the 15 um of rows beneath it.
+# A center keeps the halo and 0.5 um more from a macro, and keeps out of
+# the lower 30 um of each pin channel and the 15 um of rows beneath it.
 
-SPARE_GROUPS       := 55
-SPARE_REACH_UM     := 30
-SPARE_RADIUS_UM    := 10
+include spare/spare_groups.mk
+
 SPARE_GROUP_AREA   := 2.68
 SPARE_PLAN_LEFS    := $(foreach flavor,$(CELL_FLAVORS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                       $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
