@@ -300,7 +300,7 @@ def read_def(path):
 # Check
 # ------------------------------------------------------------------------------
 
-def check_group(group, members, roles, layout, radius_um):
+def check_group(group, members, roles, layout, radius_um, used=None, other_ties=frozenset()):
     """Problems of one group, its center and its largest member distance"""
     components, masters, nets, net_of, centers = layout
     tie_roles = {side: role for role, (_, side) in roles.items() if side.startswith("tie-")}
@@ -341,18 +341,27 @@ def check_group(group, members, roles, layout, radius_um):
         if name is None or side.startswith("tie-"):
             continue
         master = masters[components[name][0]]
+        if used is not None and role in used:
+            problems.extend(check_used(name, role, master, nets, net_of, tie_nets, other_ties))
+            for pins in expected.values():
+                pins.update((name, pin) for pin in signal_pins(master, "INPUT") + signal_pins(master, "INOUT"))
+            continue
+        spare_problems = []
         for pin in signal_pins(master, "INPUT") + signal_pins(master, "INOUT"):
             net = net_of.get((name, pin))
             if net is None:
-                problems.append(f"{role} {pin} is on no net")
+                spare_problems.append(f"{role} {pin} is on no net")
             elif side in tie_nets and net != tie_nets[side]:
-                problems.append(f"{role} {pin} is on {net}, not on the tie-{side} net")
+                spare_problems.append(f"{role} {pin} is on {net}, not on the tie-{side} net")
             if side in expected:
                 expected[side].add((name, pin))
         for pin in signal_pins(master, "OUTPUT"):
             net = net_of.get((name, pin))
             if net is not None and len(nets[net]) > 1:
-                problems.append(f"{role} {pin} drives {net}, which has {len(nets[net]) - 1} other pins")
+                spare_problems.append(f"{role} {pin} drives {net}, which has {len(nets[net]) - 1} other pins")
+        if used is not None:
+            spare_problems = [f"{name} not listed but rewired, {problem}" for problem in spare_problems]
+        problems.extend(spare_problems)
     for side, net in tie_nets.items():
         extra = [f"{instance} {pin}" for instance, pin in nets[net] if (instance, pin) not in expected[side]]
         if extra:
@@ -374,6 +383,44 @@ def check_group(group, members, roles, layout, radius_um):
     if len(placed) != len(members):
         problems.append(f"{len(members) - len(placed)} members not placed")
     return problems, center, radius
+
+
+def check_used(name, role, master, nets, net_of, tie_nets, other_ties):
+    """Problems of a spare that the fix rewired"""
+    problems = []
+    connected = False
+    for pin in signal_pins(master, "INPUT") + signal_pins(master, "INOUT"):
+        net = net_of.get((name, pin))
+        if net is None:
+            problems.append(f"{role} {pin} is on no net")
+        elif net in tie_nets.values():
+            continue
+        elif net in other_ties:
+            problems.append(f"{role} {pin} is on {net}, a tie net of another group")
+        else:
+            connected = True
+    for pin in signal_pins(master, "OUTPUT"):
+        net = net_of.get((name, pin))
+        if net is not None and len(nets[net]) > 1:
+            connected = True
+    if not connected:
+        problems.append(f"{name} listed as used but still on its tie")
+    return problems
+
+
+def read_used(path):
+    try:
+        stream = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    names = []
+    with stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                fail(f"{path}:{number} holds more than one name")
+            names.extend(words)
+    return names
 
 
 def cell_kind(name, master, masters):
@@ -400,6 +447,7 @@ def main():
     parser.add_argument("--tie-low", required=True, help="ROLE=MASTER")
     parser.add_argument("--tie-high", required=True, help="ROLE=MASTER")
     parser.add_argument("--roles", nargs="+", required=True, help="ROLE=MASTER:low|high")
+    parser.add_argument("--used", metavar="FILE", help="spares that a metal-only fix rewired, one a line")
     arguments = parser.parse_args()
 
     roles = parse_plan(arguments)
@@ -466,7 +514,31 @@ def main():
         if group >= arguments.groups:
             failures.append(f"group {group} is beyond the plan's groups 0 to {arguments.groups - 1}")
 
+    # Spares of the fix
+    used = {}
+    tie_roles = {role for role, (_, side) in roles.items() if side.startswith("tie-")}
+    if arguments.used is not None:
+        for name in read_used(arguments.used):
+            match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+            if name not in components:
+                failures.append(f"{name} is listed as used and is no cell of the layout")
+            elif kinds[name] != "spare" or not match or match.group(2) not in roles:
+                failures.append(f"{name} is listed as used and is no spare of the plan")
+            elif match.group(2) in tie_roles:
+                failures.append(f"{name} is listed as used and is a tie cell")
+            elif match.group(2) in used.get(int(match.group(1)), set()):
+                failures.append(f"{name} is listed as used twice")
+            else:
+                used.setdefault(int(match.group(1)), set()).add(match.group(2))
+    spare_ties = set()
+    for members in groups.values():
+        for role in tie_roles & set(members):
+            spare_ties.update(net_of.get((members[role], pin))
+                              for pin in signal_pins(masters[components[members[role]][0]], "OUTPUT"))
+    spare_ties.discard(None)
+
     complete = {}
+    centers_used = {}
     radius_max = 0.0
     layout = (components, masters, nets, net_of, centers)
     for group in range(max([arguments.groups - 1] + list(groups)) + 1):
@@ -475,10 +547,18 @@ def main():
             if group < arguments.groups:
                 failures.append(f"group {group}: no cell")
             continue
-        problems, center, radius = check_group(group, members, roles, layout, arguments.radius_um)
+        if arguments.used is None:
+            problems, center, radius = check_group(group, members, roles, layout, arguments.radius_um)
+        else:
+            own_ties = {net_of.get((members[role], pin)) for role in tie_roles & set(members)
+                        for pin in signal_pins(masters[components[members[role]][0]], "OUTPUT")}
+            problems, center, radius = check_group(group, members, roles, layout, arguments.radius_um,
+                                                   used.get(group, set()), spare_ties - own_ties)
         radius_max = max(radius_max, radius)
         failures.extend(f"group {group}: {problem}" for problem in problems)
-        if not problems and group < arguments.groups:
+        if group in used:
+            centers_used[group] = center
+        elif not problems and group < arguments.groups:
             complete[group] = center
 
     # Reach of the complete groups
@@ -495,15 +575,16 @@ def main():
             reach_max = max(reach_max, distance)
             if distance > arguments.reach_um:
                 uncovered.append((distance, name, group))
-    else:
+    elif arguments.used is None:
         failures.append("no complete spare group")
     uncovered.sort(reverse=True)
-    for distance, name, group in uncovered[:UNCOVERED_LINES]:
-        x, y = centers[name]
-        failures.append(f"cell {name} ({components[name][0]}) at ({x:.2f}, {y:.2f}) is {distance:.1f} um"
-                        f" from the nearest complete group ({group}), limit {arguments.reach_um:g} um")
-    if len(uncovered) > UNCOVERED_LINES:
-        failures.append(f"{len(uncovered)} logic cells beyond {arguments.reach_um:g} um in all")
+    if arguments.used is None:
+        for distance, name, group in uncovered[:UNCOVERED_LINES]:
+            x, y = centers[name]
+            failures.append(f"cell {name} ({components[name][0]}) at ({x:.2f}, {y:.2f}) is {distance:.1f} um"
+                            f" from the nearest complete group ({group}), limit {arguments.reach_um:g} um")
+        if len(uncovered) > UNCOVERED_LINES:
+            failures.append(f"{len(uncovered)} logic cells beyond {arguments.reach_um:g} um in all")
 
     # Figures and verdict
     standard = sum(counts.get(kind, 0) for kind in ("tie", "spare", "logic"))
@@ -514,6 +595,26 @@ def main():
     print(f"FIGURE spare_group_radius_max_um {radius_max:.2f}")
     print(f"FIGURE logic_cells_checked {len(logic)}")
     print(f"note spare share is of {standard} standard cells other than fill and taps")
+
+    # Spares left after the fix
+    if arguments.used is not None:
+        spares_used = sum(len(group_roles) for group_roles in used.values())
+        indices = " ".join(str(group) for group in sorted(used))
+        print(f"FIGURE spare_cells_used {spares_used}")
+        print(f"FIGURE spare_groups_used {len(used)}" + (f" (group{'s' if len(used) > 1 else ''} {indices})" if used else ""))
+        print(f"FIGURE logic_cells_beyond_reach {len(uncovered)}")
+        for role, (_, side) in roles.items():
+            if side.startswith("tie-"):
+                continue
+            unused = sum(1 for group, members in groups.items()
+                         if role in members and role not in used.get(group, set()))
+            print(f"FIGURE spare_unused_{role} {unused}")
+        for group in sorted(used):
+            center = centers_used.get(group)
+            place = f"({center[0]:.2f}, {center[1]:.2f})" if center else "(not placed)"
+            print(f"note group {group} at {place} used: {' '.join(sorted(used[group]))}")
+        print(f"note reach is over the {len(complete)} complete groups and recorded against"
+              f" {arguments.reach_um:g} um, not judged")
     for failure in failures[:FAILURE_LINES]:
         print(f"FAIL {failure}")
     if len(failures) > FAILURE_LINES:
@@ -521,6 +622,11 @@ def main():
     if failures:
         print(f"FAIL {len(complete)} of {arguments.groups} spare groups complete, {len(failures)} failures")
         sys.exit(1)
+    if arguments.used is not None:
+        print(f"PASS {len(groups)} spare groups in place, {spares_used} spares used in {len(used)} groups,"
+              f" {len(complete)} groups complete, every logic cell within {reach_max:.1f} um of one"
+              f" (recorded, limit {arguments.reach_um:g} um)")
+        return
     print(f"PASS {len(complete)} spare groups complete, every logic cell within"
           f" {reach_max:.1f} um of one (limit {arguments.reach_um:g} um)")
 
