@@ -38,6 +38,9 @@ REMOVED_LAYERS  := M8 M9 V7 V8
 # Spare cell groups
 include spare/spare_groups.mk
 
+# After a metal-only fix, the file that lists the spares it rewired
+SPARE_USED ?=
+
 # ------------------------------------------------------------------------------
 # Check runner
 # ------------------------------------------------------------------------------
@@ -98,7 +101,8 @@ check-gds-layers:
 check-spares:
 	$(call run_check,spares,300,$(CHECK_PYTHON) scripts/check_spares.py $(CHECK_DEF) --lef $(CELL_LEFS) \
 	    --groups $(SPARE_GROUPS) --reach-um $(SPARE_REACH_UM) --radius-um $(SPARE_RADIUS_UM) \
-	    --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) --roles $(SPARE_ROLES))
+	    --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) --roles $(SPARE_ROLES) \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)))
 
 # Parasitics are extracted from the routed layout. CHECK_WIRES=placement
 # estimates them instead, for a placed layout.
