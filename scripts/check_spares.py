@@ -600,8 +600,10 @@ def main():
     if arguments.used is not None:
         spares_used = sum(len(group_roles) for group_roles in used.values())
         indices = " ".join(str(group) for group in sorted(used))
+        if used:
+            indices = f" ({'groups' if len(used) > 1 else 'group'} {indices})"
         print(f"FIGURE spare_cells_used {spares_used}")
-        print(f"FIGURE spare_groups_used {len(used)}" + (f" (group{'s' if len(used) > 1 else ''} {indices})" if used else ""))
+        print(f"FIGURE spare_groups_used {len(used)}{indices}")
         print(f"FIGURE logic_cells_beyond_reach {len(uncovered)}")
         for role, (_, side) in roles.items():
             if side.startswith("tie-"):
