@@ -66,7 +66,8 @@ CHECK_NAMES := slvt power-tracks gds-layers rmw-bound four-state clock-tree
 # Only the spare layout has spare cells, so SPARE_CHECK=1 adds their check
 CHECK_NAMES += $(if $(SPARE_CHECK),spares)
 
-.PHONY: checks checks-faults checks-spares-faults $(addprefix check-,$(CHECK_NAMES)) check-spares
+.PHONY: checks checks-faults checks-spares-faults checks-spares-used-faults $(addprefix check-,$(CHECK_NAMES)) \
+        check-spares
 
 # Every check runs, and the summary fails if one of them failed
 checks:
@@ -82,6 +83,9 @@ checks-faults:
 
 checks-spares-faults:
 	bash tests/cases/spare_faults.sh $(CHECK_DEF)
+
+checks-spares-used-faults:
+	bash tests/cases/spare_used_faults.sh $(CHECK_DEF) $(SPARE_USED)
 
 # ------------------------------------------------------------------------------
 # Layout checks
