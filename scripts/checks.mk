@@ -35,22 +35,11 @@ M6_TRACKS_PCT   := 20
 M7_TRACKS_PCT   := 30
 REMOVED_LAYERS  := M8 M9 V7 V8
 
-# Spare cell groups, each role with its master and the tie that holds its inputs
-SPARE_GROUPS    := 55
-SPARE_REACH_UM  := 30
-SPARE_RADIUS_UM := 10
-SPARE_TIE_LOW   := tielo=TIELOx1_ASAP7_75t_R
-SPARE_TIE_HIGH  := tiehi=TIEHIx1_ASAP7_75t_R
-SPARE_ROLES     := inv0=INVx2_ASAP7_75t_R:low     inv1=INVx2_ASAP7_75t_R:low \
-                   inv2=INVx4_ASAP7_75t_L:low     buf0=BUFx2_ASAP7_75t_R:high \
-                   buf1=BUFx4_ASAP7_75t_L:high    nand0=NAND2x1_ASAP7_75t_R:low \
-                   nand1=NAND2x1_ASAP7_75t_R:low  nor0=NOR2x1_ASAP7_75t_R:low \
-                   nor1=NOR2x1_ASAP7_75t_R:low    aoi21=AOI21x1_ASAP7_75t_R:low \
-                   oai21=OAI21x1_ASAP7_75t_R:low  aoi22=AOI22x1_ASAP7_75t_R:high \
-                   oai22=OAI22x1_ASAP7_75t_R:high xor=XOR2x1_ASAP7_75t_R:high \
-                   xnor=XNOR2x1_ASAP7_75t_R:high  ao0=AO22x1_ASAP7_75t_R:high \
-                   ao1=AO22x1_ASAP7_75t_R:high    flop0=SDFHx1_ASAP7_75t_R:low \
-                   flop1=SDFHx1_ASAP7_75t_R:low
+# Spare cell groups
+include spare/spare_groups.mk
+
+# After a metal-only fix, the file that lists the spares it rewired
+SPARE_USED ?=
 
 # ------------------------------------------------------------------------------
 # Check runner
@@ -77,7 +66,8 @@ CHECK_NAMES := slvt power-tracks gds-layers rmw-bound four-state clock-tree
 # Only the spare layout has spare cells, so SPARE_CHECK=1 adds their check
 CHECK_NAMES += $(if $(SPARE_CHECK),spares)
 
-.PHONY: checks checks-faults checks-spares-faults $(addprefix check-,$(CHECK_NAMES)) check-spares
+.PHONY: checks checks-faults checks-spares-faults checks-spares-used-faults $(addprefix check-,$(CHECK_NAMES)) \
+        check-spares
 
 # Every check runs, and the summary fails if one of them failed
 checks:
@@ -93,6 +83,9 @@ checks-faults:
 
 checks-spares-faults:
 	bash tests/cases/spare_faults.sh $(CHECK_DEF)
+
+checks-spares-used-faults:
+	bash tests/cases/spare_used_faults.sh $(CHECK_DEF) $(SPARE_USED)
 
 # ------------------------------------------------------------------------------
 # Layout checks
@@ -112,7 +105,8 @@ check-gds-layers:
 check-spares:
 	$(call run_check,spares,300,$(CHECK_PYTHON) scripts/check_spares.py $(CHECK_DEF) --lef $(CELL_LEFS) \
 	    --groups $(SPARE_GROUPS) --reach-um $(SPARE_REACH_UM) --radius-um $(SPARE_RADIUS_UM) \
-	    --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) --roles $(SPARE_ROLES))
+	    --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) --roles $(SPARE_ROLES) \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)))
 
 # Parasitics are extracted from the routed layout. CHECK_WIRES=placement
 # estimates them instead, for a placed layout.
