@@ -31,7 +31,7 @@ SPARE_PLAN_OPTIONS := --groups $(SPARE_GROUPS) --reach $(SPARE_REACH_UM) --group
                       --mouth-below 15 --mouth-above 30
 
 $(SPARE_STAMPS)/spare_plan.md5: $(ECO_LAYOUT)/6_final.def FORCE
-	$(call write_stamp,spare/spare_plan.py spare/spare.mk $(ECO_LAYOUT)/6_final.def $(SPARE_PLAN_LEFS))
+	$(call write_stamp,spare/spare_plan.py spare/spare.mk spare/spare_groups.mk $(ECO_LAYOUT)/6_final.def $(SPARE_PLAN_LEFS))
 
 $(SPARE_PLAN): $(SPARE_STAMPS)/spare_plan.md5
 	@mkdir -p $(SPARE_REPORTS)
