@@ -591,3 +591,53 @@ and every base layer as they are. The fix is written as a patch of the RTL and a
 onto the spares of the nearest groups. Its layout step disconnects the chosen spares' inputs from their
 tie nets, connects them to the fix's nets, takes the wires of every changed net away and routes those nets
 again incrementally, and its sign-off keeps the base layers of the release 1.3 layout.
+
+5.7 Metal-only fix of the status counters (changed in release 1.4)
+-------------------------------------------------------------------
+
+Release 1.4 is the release 1.3 layout with the counter rule of section 1.8 made in the metal layers alone,
+on the spares of section 5.6. No cell or filler is placed, moved, resized or removed.
+
+Every counter register is reset synchronously, so its next state is zero whenever the core reset is
+active, whatever its other inputs. The core reset enters the next-state logic of the four 16-bit counters
+through 72 pins of cells that feed nothing else. Those pins move to two new nets that are active at the
+reset or at a status request, 49 active-low pins to ``metal_restart_n`` and 23 active-high pins to
+``metal_restart``, so every counter loads zero at a snapshot edge. Bit 0 of each counter then takes the
+event of that edge through a spare AO22 between its next-state net and its D pin, with ``metal_load``
+(request and no reset) as the select. The drop register of the status counters takes the report queue's
+drop condition, the D net of the report queue's own drop register, in place of that register's output,
+which moves a drop's take edge from ``E + 2`` to ``E + 1``. The report queue's drop register stays in
+place, read only by its scan chain. The spares that the patch uses are listed in the following table, with
+the distance from each to the logic that it joins, center to center. A signal is taken from a net without
+wires on M6 and M7 where one carries it, through a spare inverter where only the complement does.
+
+====================== ====================== ===== ====== ===============================================
+Spare                  Cell                   Group um     Function
+====================== ====================== ===== ====== ===============================================
+spare_29_nor0          NOR2x1_ASAP7_75t_R     29    14.7   ``metal_run_n``, neither reset nor request
+spare_29_buf1          BUFx4_ASAP7_75t_L      29    13.6   ``metal_restart_n`` to the 49 active-low pins
+spare_29_inv2          INVx4_ASAP7_75t_L      29    13.4   ``metal_restart`` to the 23 active-high pins
+spare_29_nor1          NOR2x1_ASAP7_75t_R     29    2.5    ``metal_load``, request and no reset
+spare_30_ao0           AO22x1_ASAP7_75t_R     30    19.7   bit 0 of the dropped-report counter
+spare_29_ao0           AO22x1_ASAP7_75t_R     29    19.7   bit 0 of the hold counter
+spare_29_inv0          INVx2_ASAP7_75t_R      29    0.3    the hold event, from its complement
+spare_29_ao1           AO22x1_ASAP7_75t_R     29    14.1   bit 0 of the mismatch counter
+spare_31_ao1           AO22x1_ASAP7_75t_R     31    25.4   bit 0 of the overflow counter
+spare_31_inv1          INVx2_ASAP7_75t_R      31    1.4    the overflow event, from its complement
+====================== ====================== ===== ====== ===============================================
+
+The patch moves 107 pins: the 72 reset pins, the D pins of the four bits 0 and of the drop register, and 30
+pins of the ten spares, of which 26 leave their groups' tie nets. It changes 33 nets, 10 new and 23 that
+release 1.3 has: six nets of the reset tree, the four next-state nets of bit 0, the request and the three
+event nets that gain a load, the drop register's old and new inputs, and five tie nets of groups 29, 30 and
+31. Each changed net loses its wires and is routed again incrementally, with the global route held to M2
+to M5. The router also moves neighbours that stand in the way, at most seven nets. The fix is proved
+against the release 1.4 RTL on the gate-level netlist before layout.
+
+The target was to change M1 to M5 and V1 to V4 alone, so that M6, M7, V5 and V6 would be kept. Three of
+the changed nets of the reset tree (``net12457``, ``net8286`` and ``net8311``) have wires on M6 and M7 in
+release 1.3, and those wires go with them, since a net whose pins change is routed again whole. They lose
+pins because the counters' reset pins leave them, and the other loads of each of them are logic that must
+keep the plain reset. The detailed router also takes M6 for some of the new routes, although the global
+routes stop at M5, because it keeps to a net's guides only as far as they serve it. Every metal and via
+mask from M1 to M7 is therefore made again, and every base layer is kept.
