@@ -627,7 +627,7 @@ spare_31_inv1          INVx2_ASAP7_75t_R      31    1.4    the overflow event, f
 ====================== ====================== ===== ====== ===============================================
 
 The patch moves 107 pins: the 72 reset pins, the D pins of the four bits 0 and of the drop register, and 30
-pins of the ten spares, of which 26 leave their groups' tie nets. It changes 33 nets, 10 new and 23 that
+pins of the ten spares, 20 inputs that leave their groups' tie nets and 10 outputs. It changes 33 nets, 10 new and 23 that
 release 1.3 has: six nets of the reset tree, the four next-state nets of bit 0, the request and the three
 event nets that gain a load, the drop register's old and new inputs, and five tie nets of groups 29, 30 and
 31. Each changed net loses its wires and is routed again incrementally, with the global route held to M2

@@ -21,15 +21,16 @@ gds   = "$build/6_final.gds"
 # ------------------------------------------------------------------------------
 # The fix starts from the final database of release 1.3, rebuilt by make from
 # the locked sources, the ECO and the spare stage. No cell or filler is
-# placed, moved, resized or removed, so the base layers stay as they are, and
-# the wires and vias of M6, M7, V5 and V6 are kept. Logic and netlist change
-# with the function and are not kept.
+# placed, moved, resized or removed, so the base layers stay as they are.
+# The plan aimed at M1 to M5 alone, but changed nets of the reset tree had
+# wires on M6 and M7 in release 1.3, which go with them, and the router takes
+# M6 for some of the new routes, so no metal layer is kept whole. Logic and
+# netlist change with the function and are not kept.
 
 [frozen]
 start  = "build/spare/saida_pdet/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "V5", "V6"]
-reason = "release 1.4 rewires spare cells of release 1.3 in M1 to M5 alone, so that only those masks are made again"
+reason = "release 1.4 rewires ten spare cells of release 1.3 and routes the changed nets again in the metal layers, so that no base layer is made again"
 
 # ------------------------------------------------------------------------------
 # Metal-only fix targets
@@ -51,10 +52,11 @@ max    = 0.0
 figure = "cells_moved"
 max    = 0.0
 
-# The nets of the patch and those that the router moves beside them
+# The 23 existing and 10 new nets of the patch, and at most 7 neighbours that
+# the router moves out of their way
 [[goal]]
 figure = "nets_rerouted"
-max    = 100.0
+max    = 40.0
 
 [[goal]]
 figure = "setup_slack_ns"
