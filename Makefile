@@ -14,7 +14,8 @@ include eco/formal.mk
 include spare/spare.mk
 include metal/metal.mk
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare signoff signoff-run scan-check eco-checks \
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal signoff signoff-run scan-check \
+        eco-checks \
         clean
 
 # ------------------------------------------------------------------------------
@@ -23,12 +24,12 @@ include metal/metal.mk
 # The function checks and the flow run side by side. The flow's last netlist
 # is proved against the RTL and the placed database is held to the
 # constraints' limits and to the floorplan's own targets. The release 1.2 ECO
-# configuration runs its patched bench, and the release 1.3 spare
-# configuration its lock and design.
+# configuration runs its patched bench, and the release 1.3 spare and
+# release 1.4 metal-only configurations their lock and design.
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
-	$(MAKE) ci-equiv ci-early ci-floorplan ci-eco ci-spare
+	$(MAKE) ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -46,6 +47,9 @@ ci-eco: eco-sources
 ci-spare: eco-sources
 	signoff run $(SPARE_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/ci-spare
 
+ci-metal: metal-sources
+	signoff run $(METAL_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/ci-metal
+
 ci-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BLOCK_BUILD)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
 	    --chains $(BLOCK_BUILD)/3_place_chains.txt
@@ -55,22 +59,29 @@ ci-floorplan: place
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every stage to GDS of the release 1.1 base, of the release 1.2 ECO on it and
-# of the release 1.3 spare cells on that, the whole sign-off run of the three
-# configurations, and the project's own checks and the scan shift simulation
-# on the ECO and the spare layouts. Each result is kept, so that one failure
-# does not hide the others, and the target fails if any of them failed.
+# Every stage to GDS of the release 1.1 base, of the release 1.2 ECO on it, of
+# the release 1.3 spare cells on that and of the release 1.4 metal-only fix on
+# the spares, the whole sign-off run of the four configurations, the proof of
+# the fix's gate-level patch, its mask change list, and the project's own
+# checks and the scan shift simulation on the ECO, spare and fixed layouts.
+# Each result is kept, so that one failure does not hide the others, and the
+# target fails if any of them failed.
 
-signoff: gds eco-gds spare-gds spare-layout
+signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(ECO_CONFIG) || status=1; \
 	signoff run $(SPARE_CONFIG) || status=1; \
+	signoff run $(METAL_CONFIG) || status=1; \
+	$(MAKE) equiv-metal-patch || status=1; \
+	$(MAKE) mask-changes || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-scan-check || status=1; \
 	$(MAKE) spare-checks || status=1; \
 	$(MAKE) spare-scan-check || status=1; \
+	$(MAKE) metal-checks || status=1; \
+	$(MAKE) metal-scan-check || status=1; \
 	exit $$status
 
 # The project's own checks on the ECO layout and the patched RTL

@@ -199,3 +199,18 @@ metal-checks: $(METAL_USED)
 	    SPARE_CHECK=1 SPARE_USED=$(METAL_USED)
 
 .PHONY: metal-patch metal-layout metal-gds metal-scan-check metal-checks
+
+# ------------------------------------------------------------------------------
+# Mask change list
+# ------------------------------------------------------------------------------
+# Shapes added and removed on each GDS layer against release 1.3. The allowed
+# layers are those that specification section 5.7 says the fix changes: every
+# metal and via mask from M1 to M7, and no base layer.
+
+MASK_BEFORE  := $(SPARE_LAYOUT)/6_final.gds
+MASK_AFTER   := $(METAL_LAYOUT)/6_final.gds
+MASK_ALLOWED := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+MASK_OUT     := $(METAL_REPORTS)/mask_changes.txt
+MASK_BUILD   := $(METAL_BUILD)/mask
+
+include metal/mask.mk
