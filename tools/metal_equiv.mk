@@ -8,9 +8,14 @@
 # fail it (equiv-metal-patch-fault): there bit 0 of the overflow counter takes
 # its event through the restart net, so a core reset no longer clears it.
 
+# The routed netlist holds the spare flops and the report queue's unread drop
+# register, and the proof finds no register relation from power-up within the
+# budget, so both designs start from the core and link resets, held for 16
+# cycles.
 EQUIV_METAL_OPTIONS = -design $(METAL_DESIGN) -stages $(METAL_SYNTH)/1_synth_stages \
                       -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) \
-                      -remove_port scan_out -constant scan_en=0 -constant test_mode=0
+                      -remove_port scan_out -constant scan_en=0 -constant test_mode=0 \
+                      -reset rst_core_n=0 -reset rst_link_n=0
 
 METAL_WRONG_PATCH := $(METAL_BUILD)/patched_spare_wrong.v
 
