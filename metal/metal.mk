@@ -214,3 +214,34 @@ MASK_OUT     := $(METAL_REPORTS)/mask_changes.txt
 MASK_BUILD   := $(METAL_BUILD)/mask
 
 include metal/mask.mk
+
+# ------------------------------------------------------------------------------
+# Hand-off of the fixed layout
+# ------------------------------------------------------------------------------
+# The hand-off rules of flow/flow.mk on the fix's final views, and the
+# abstract compared with release 1.3's: a metal-only fix inside the block
+# should leave pins and obstructions as they were.
+
+METAL_FINAL_VIEWS := $(addprefix $(METAL_LAYOUT)/6_final.,odb def v gds)
+
+.PHONY: metal-handoff metal-handoff-check metal-lef-compare
+
+metal-handoff: $(METAL_FINAL_VIEWS)
+	$(MAKE) --no-print-directory $(addprefix -o ,$(METAL_FINAL_VIEWS)) handoff FLOW_STAGES=0 BLOCK_BUILD=$(METAL_LAYOUT) \
+	    HANDOFF_CONFIG=$(METAL_CONFIG) HANDOFF_BUILD=$(METAL_BUILD)/handoff
+
+metal-handoff-check: $(METAL_FINAL_VIEWS)
+	$(MAKE) --no-print-directory $(addprefix -o ,$(METAL_FINAL_VIEWS)) handoff-check FLOW_STAGES=0 BLOCK_BUILD=$(METAL_LAYOUT) \
+	    HANDOFF_CONFIG=$(METAL_CONFIG) HANDOFF_BUILD=$(METAL_BUILD)/handoff \
+	    HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/saida_pdet_metal/report.json
+
+metal-lef-compare:
+	@test -f $(SPARE_BUILD)/handoff/$(DESIGN_TOP).lef || { echo "run make spare-handoff first"; exit 1; }
+	@test -f $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef || { echo "run make metal-handoff first"; exit 1; }
+	@if diff -q $(SPARE_BUILD)/handoff/$(DESIGN_TOP).lef $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef > /dev/null; then \
+	    echo "abstract of release 1.4 is identical to release 1.3's"; \
+	else \
+	    diff $(SPARE_BUILD)/handoff/$(DESIGN_TOP).lef $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef | head -n 40; \
+	    echo "abstract of release 1.4 differs from release 1.3's in $$(diff $(SPARE_BUILD)/handoff/$(DESIGN_TOP).lef \
+	        $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef | grep -c '^[<>]') lines"; \
+	fi
