@@ -304,7 +304,7 @@ def table(header, lines):
     return text
 
 
-def report(arguments, names, rows, changes, seconds):
+def report(arguments, names, rows, changes, wiring_changes, seconds):
     lines = [f"before  {arguments.before}", f"after   {arguments.after}", ""]
     header = ("layer", "gds", "polygons removed", "polygons added", "area removed um2", "area added um2", "verdict")
     body = []
@@ -317,6 +317,10 @@ def report(arguments, names, rows, changes, seconds):
     lines += ["", f"top cell instances changed: {len(changes)}"]
     if changes:
         lines += table(("change", "instance", "cell", "placement"), [change for change in changes])
+    counts = collections.Counter((kind, cell) for kind, _, cell, _ in wiring_changes)
+    lines += ["", f"via instances changed, all on allowed layers: {len(wiring_changes)}"]
+    if counts:
+        lines += table(("change", "cell", "count"), [(kind, cell, count) for (kind, cell), count in sorted(counts.items())])
     lines += ["", f"compared in {seconds:.1f} s"]
     return lines
 
@@ -361,6 +365,7 @@ def run(arguments):
 
     # The combined layout has moved instances, so they are listed from fresh reads
     changes = []
+    wiring_changes = []
     if before_keys != after_keys:
         fresh_before = read_layout(db, arguments.before)
         fresh_after = read_layout(db, arguments.after)
@@ -370,7 +375,30 @@ def run(arguments):
         if not changes:
             raise Failure("the instance lists differ but no changed instance was found")
 
-    lines = report(arguments, names, rows, changes, time.time() - started)
+        # Routing vias are instances too. One whose every shape lies on an
+        # allowed layer is a wiring change, which the layer rows count.
+        def drawn_pairs(layout, cell_name):
+            cell = layout.cell(cell_name)
+            if cell is None:
+                raise Failure(f"cell {cell_name} is not in the layout")
+            return {(layout.get_info(index).layer, layout.get_info(index).datatype)
+                    for index in layout.layer_indexes() if not cell.bbox_per_layer(index).empty()}
+
+        def on_allowed_layers(change):
+            kind, name, cell, placement = change
+            before_cell, _, after_cell = cell.partition(" -> ")
+            after_cell = after_cell or before_cell
+            layouts = {"removed": [(fresh_before, before_cell)], "added": [(fresh_after, after_cell)],
+                       "moved": [(fresh_before, before_cell), (fresh_after, after_cell)]}[kind]
+            return all(is_allowed(pair, names, allowed)
+                       for layout, cell_name in layouts for pair in drawn_pairs(layout, cell_name))
+
+        wiring_changes = [change for change in changes if on_allowed_layers(change)]
+        changes = [change for change in changes if not on_allowed_layers(change)]
+    else:
+        wiring_changes = []
+
+    lines = report(arguments, names, rows, changes, wiring_changes, time.time() - started)
     text = "\n".join(lines) + "\n"
     if arguments.out:
         try:
@@ -384,6 +412,7 @@ def run(arguments):
     outside = [layer_label(pair, names) for pair in changed if not is_allowed(pair, names, allowed)]
     print(f"FIGURE mask_layers_changed {len(changed)}")
     print(f"FIGURE mask_instances_changed {len(changes)}")
+    print(f"FIGURE mask_via_instances_changed {len(wiring_changes)}")
     layer_word = "layer" if len(changed) == 1 else "layers"
     if not outside and not changes:
         print(f"MASKS PASS {len(changed)} {layer_word} changed, all in the allowed list")

@@ -124,8 +124,10 @@ run_case m6_added fail '^MASKS FAIL 1 layer changed, 1 outside the allowed list 
 
 run_case cell_moved fail "^MASKS FAIL .*1 top cell instance changed \\(1 moved\\): moved ${moved:-unknown} " \
     --before "$layout" --after "$work/cell_moved.gds"
-run_case via_moved fail '^MASKS FAIL [0-9]+ layers? changed, 2 top cell instances changed \(1 removed, 1 added\)' \
+run_case via_moved pass '^MASKS PASS [0-9]+ layers? changed' \
     --before "$layout" --after "$work/via_moved.gds" --allowed M1,M2,M3,M4,M5,V1,V2,V3,V4
+run_case via_moved_outside fail '^MASKS FAIL [0-9]+ layers? changed, 1 outside the allowed list \(M3\)' \
+    --before "$layout" --after "$work/via_moved.gds" --allowed M1,M2,M4,M5,V1,V2,V3,V4
 
 run_case truncated fail '^MASKS FAIL cannot read .*truncated.gds' --before "$layout" --after "$work/truncated.gds"
 run_case garbage fail '^MASKS FAIL cannot read .*garbage.gds' --before "$work/garbage.gds" --after "$layout"
