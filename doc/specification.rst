@@ -638,6 +638,7 @@ The target was to change M1 to M5 and V1 to V4 alone, so that M6, M7, V5 and V6 
 the changed nets of the reset tree (``net12457``, ``net8286`` and ``net8311``) have wires on M6 and M7 in
 release 1.3, and those wires go with them, since a net whose pins change is routed again whole. They lose
 pins because the counters' reset pins leave them, and the other loads of each of them are logic that must
-keep the plain reset. The detailed router also takes M6 for some of the new routes, although the global
-routes stop at M5, because it keeps to a net's guides only as far as they serve it. Every metal and via
-mask from M1 to M7 is therefore made again, and every base layer is kept.
+keep the plain reset. The detailed router also takes M6 and M7 for some of the new routes, although the
+global routes stop at M5, because it keeps to a net's guides only as far as they serve it. The masks of M2
+to M7 and of the vias V1 to V6 are therefore made again. M1, whose shapes lie in the cells and the rails,
+and every base layer are kept.

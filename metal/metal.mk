@@ -204,12 +204,12 @@ metal-checks: $(METAL_USED)
 # Mask change list
 # ------------------------------------------------------------------------------
 # Shapes added and removed on each GDS layer against release 1.3. The allowed
-# layers are those that specification section 5.7 says the fix changes: every
-# metal and via mask from M1 to M7, and no base layer.
+# layers are those that specification section 5.7 says the fix changes: M2 to
+# M7 and the vias V1 to V6. M1 and every base layer stay.
 
 MASK_BEFORE  := $(SPARE_LAYOUT)/6_final.gds
 MASK_AFTER   := $(METAL_LAYOUT)/6_final.gds
-MASK_ALLOWED := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+MASK_ALLOWED := M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
 MASK_OUT     := $(METAL_REPORTS)/mask_changes.txt
 MASK_BUILD   := $(METAL_BUILD)/mask
 
