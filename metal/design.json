@@ -65,12 +65,12 @@
     "plusargs": [
       "+test=workload",
       "+test=skew,mismatch +seed=2",
-      "+test=clears +seed=4",
+      "+test=clears,intervals +seed=4",
       "+test=cut +seed=5",
       "+test=boundary,offset +seed=6",
       "+test=report_full,write_skew +seed=8",
       "+test=config,write_timing +seed=9",
-      "+test=random +seed=10",
+      "+test=random,dropped_hold +seed=10",
       "+test=resets_packet,resets_report +seed=11",
       "+test=meetings,write_meetings +seed=13",
       "+test=saturation +seed=14",

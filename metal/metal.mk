@@ -50,3 +50,4 @@ metal-synth: $(METAL_SOURCES)/applied
 # The release 1.4 bench in the simulator, as the sign-off command runs it
 metal-bench: $(METAL_SOURCES)/applied
 	signoff run $(METAL_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/metal-bench
+include metal/bench.mk

@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# bench.mk -- release 1.4 bench run against the release 1.3 RTL
+# ------------------------------------------------------------------------------
+# Included by metal/metal.mk. The release 1.4 bench must fail on the RTL
+# without metal/rtl.patch, and the failure must come from a status report of
+# the intervals trial.
+
+METAL13_BUILD   := $(METAL_BUILD)/release13
+METAL13_SOURCES := $(METAL13_BUILD)/src
+METAL13_DESIGN  := $(METAL13_BUILD)/design.json
+METAL13_CONFIG  := $(METAL13_BUILD)/saida_pdet_metal.toml
+METAL13_OUT     := $(SIGNOFF_OUT)/metal-bench-release13
+METAL13_PATCHES := eco/rtl.patch eco/tb.patch metal/tb.patch
+METAL13_FAULT   := fail run/test=[^:]*intervals[^:]*: BENCH FAIL at [0-9.]+ ns: report status
+
+.PHONY: metal-bench-release13
+
+# ------------------------------------------------------------------------------
+# Release 1.3 RTL with the release 1.4 bench
+# ------------------------------------------------------------------------------
+
+$(METAL13_SOURCES)/sources.md5: FORCE
+	$(call write_stamp,$(METAL_SOURCE_INPUTS) metal/tb.patch)
+
+$(METAL13_SOURCES)/applied: $(METAL13_SOURCES)/sources.md5
+	rm -rf $(METAL13_SOURCES)/rtl $(METAL13_SOURCES)/tb
+	cp -r rtl tb $(METAL13_SOURCES)/
+	for patch in $(METAL13_PATCHES); do \
+	    patch -d $(METAL13_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@find $(METAL13_SOURCES) -name '*.rej' | grep . && exit 1 || true
+	@echo "$(METAL13_PATCHES)" > $@
+
+# ------------------------------------------------------------------------------
+# Design description and configuration
+# ------------------------------------------------------------------------------
+# The configuration names its design outside [vars], so -D cannot replace it,
+# and a copy with that one line changed is written here.
+
+$(METAL13_DESIGN): $(METAL_DESIGN) $(METAL13_SOURCES)/applied
+	sed 's#build/metal/src/#$(METAL13_SOURCES)/#g' $< > $@
+	grep -q '$(METAL13_SOURCES)/rtl/status_counters.sv' $@
+
+$(METAL13_CONFIG): $(METAL_CONFIG)
+	@mkdir -p $(@D)
+	sed 's#^design *= *"$(METAL_DESIGN)"#design  = "$(METAL13_DESIGN)"#' $< > $@
+	grep -q '^design  = "$(METAL13_DESIGN)"' $@
+
+# ------------------------------------------------------------------------------
+# Expected failure
+# ------------------------------------------------------------------------------
+# Passes only when the bench fails and a status report of the intervals trial
+# is the cause.
+
+metal-bench-release13: $(METAL13_DESIGN) $(METAL13_CONFIG) $(PLATFORM_FILES)
+	@if signoff run $(METAL13_CONFIG) --only design,bench --out $(METAL13_OUT) \
+	    > $(METAL13_BUILD)/signoff.out 2>&1; then \
+	    echo "the release 1.4 bench passed the release 1.3 RTL"; exit 1; \
+	fi
+	@grep -E -- '$(METAL13_FAULT)' $(METAL13_BUILD)/signoff.out || \
+	    { tail -n 20 $(METAL13_BUILD)/signoff.out; \
+	      echo "the release 1.4 bench failed on the release 1.3 RTL without a status report of the intervals trial"; \
+	      exit 1; }
+	@echo "the release 1.4 bench fails on the release 1.3 RTL, as it must"
