@@ -245,3 +245,5 @@ metal-lef-compare:
 	    echo "abstract of release 1.4 differs from release 1.3's in $$(diff $(SPARE_BUILD)/handoff/$(DESIGN_TOP).lef \
 	        $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef | grep -c '^[<>]') lines"; \
 	fi
+
+include metal/bench.mk
