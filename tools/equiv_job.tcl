@@ -3,20 +3,19 @@
 # ------------------------------------------------------------------------------
 # Usage: tclsh tools/equiv_job.tcl -design design.json -netlist NET.v
 #            -stages DIR -dir RUN_DIR [-remove_port NAME ..] [-constant NAME=VALUE ..]
-#            [-reset NAME=VALUE .. [-reset_cycles N]]
 #            [-threads N] [-wall SECONDS] [-fault OUTPUT]
 # Needs env(FLOW_HOME) and env(PLATFORM_BUILD) for the platform's libraries.
 
 package require json
 
-set options [dict create -remove_port {} -constant {} -reset {} -reset_cycles 16 -threads 8 -wall 900 -fault {}]
+set options [dict create -remove_port {} -constant {} -threads 8 -wall 900 -fault {}]
 for {set index 0} {$index < [llength $argv]} {incr index} {
     set word [lindex $argv $index]
     switch -- $word {
-        -remove_port - -constant - -reset {
+        -remove_port - -constant {
             dict lappend options $word [lindex $argv [incr index]]
         }
-        -design - -netlist - -stages - -dir - -threads - -wall - -fault - -reset_cycles {
+        -design - -netlist - -stages - -dir - -threads - -wall - -fault {
             dict set options $word [lindex $argv [incr index]]
         }
         default {
@@ -159,11 +158,6 @@ set constants [lmap pair [dict get $options -constant] {
     string cat "$name: $value"
 }]
 
-set resets [lmap pair [dict get $options -reset] {
-    lassign [split $pair =] name value
-    string cat "$name: $value"
-}]
-
 set channel [open $run_dir/job.yaml w]
 puts $channel "input_paths:"
 puts $channel "  - [quoted {in/ref.v in/ref.v.boxes}]"
@@ -178,10 +172,6 @@ puts $channel "clock: [quoted $clocks]"
 puts $channel "control_rule: off"
 if {[llength $constants]} {
     puts $channel "constants: {[join $constants {, }]}"
-}
-if {[llength $resets]} {
-    puts $channel "reset: {[join $resets {, }]}"
-    puts $channel "reset_cycles: [dict get $options -reset_cycles]"
 }
 puts $channel "hints: [quoted in/stages]"
 puts $channel "threads: [dict get $options -threads]"
