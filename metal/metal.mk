@@ -63,6 +63,7 @@ METAL_PATCH_FILE := $(METAL_BUILD)/patch.tcl
 METAL_PATCHED    := $(METAL_BUILD)/patched_spare.v
 METAL_USED       := $(METAL_BUILD)/metal_spares.txt
 METAL_NEW_NETS   := $(METAL_BUILD)/metal_new_nets.txt
+METAL_RULE       := $(METAL_BUILD)/rule_spare.v
 METAL_PREFIX     := metal_
 METAL_PATCH_OPTIONS := \
     --counters 'u_status_counters\.(overflow|mismatch|hold|dropped)_count\[\d+\]\$$' \
@@ -81,11 +82,12 @@ METAL_SYNTH_DONE   := $(if $(wildcard $(METAL_SYNTH)/1_synth.v),,metal-synth)
 $(METAL_BUILD)/stamps/patch.md5: $(METAL_BASE_MISSING) FORCE
 	$(call write_stamp,metal/metal_patch.py eco/netlist_patch.py $(addprefix $(METAL_BASE)/6_final.,v def))
 
-$(METAL_PATCH_FILE) $(METAL_PATCHED) $(METAL_USED) $(METAL_NEW_NETS) &: $(METAL_BUILD)/stamps/patch.md5
+$(METAL_PATCH_FILE) $(METAL_PATCHED) $(METAL_USED) $(METAL_NEW_NETS) $(METAL_RULE) &: $(METAL_BUILD)/stamps/patch.md5
 	@mkdir -p $(METAL_REPORTS)
 	python3 metal/metal_patch.py --netlist $(METAL_BASE)/6_final.v --def $(METAL_BASE)/6_final.def \
 	    --lef $(ECO_PATCH_LEFS) --liberty $(ECO_PATCH_LIBERTY) $(METAL_PATCH_OPTIONS) --prefix $(METAL_PREFIX) \
 	    --tcl $(METAL_PATCH_FILE) --netlist-out $(METAL_PATCHED) --spares-out $(METAL_USED) --nets-out $(METAL_NEW_NETS) \
+	    --rule-out $(METAL_RULE) \
 	    > $(METAL_BUILD)/patch_summary.new || { cat $(METAL_BUILD)/patch_summary.new; exit 1; }
 	@mv $(METAL_BUILD)/patch_summary.new $(METAL_BUILD)/patch_summary.txt
 	@cat $(METAL_BUILD)/patch_summary.txt
