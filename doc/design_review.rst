@@ -240,8 +240,9 @@ edge at which the decoder takes the packet behind a       the second edge after 
 clear                                                     captures the clear's last tag          ``write_timing``
 a floor write-back that a stream write dropped, for a     never counts, and never takes a port   bench
 later write's port rule                                   edge                                   ``write_timing``
-a floor write-back that a stream write dropped, for the   never counts                           not driven
-table-port hold
+a floor write-back that a stream write dropped, for the   never counts                           bench
+table-port hold                                                                                  ``dropped_hold``
+                                                                                                 (release 1.4)
 late cycle of the crossing FIFO's synchronizer            never in simulation; in silicon one    every bench run
                                                           edge free with the clock phase, which  (no second
                                                           the latency bound already allows       reading)
@@ -314,6 +315,16 @@ after scan shift the counters and the decoder hold        stated: both resets at
 shifted data                                              length before functional traffic       simulation
                                                           (interface, section 5.5)
 ========================================================= ====================================== ==================
+
+The bench of release 1.4 drives each counter's events one edge before, at and after a snapshot edge and
+again in the next interval, saturation of the dropped-report counter followed by a restart, and a status
+report dropped at a full buffer with a second request behind it (``intervals`` and ``saturation``). A further
+trial, ``behind_drop``, raises rpt_ready at later edges in each attempt until the first of two requests
+is dropped. Its first attempt, 8 edges before the snapshot, fails: the block drops the first status report
+where the model's report buffer has room, so the second report counts a drop that the model does not
+expect. The slot that the report buffer frees after rpt_ready rises reaches the core through the crossing
+FIFO, and the model and the block disagree by one edge on when it is free. Which of the two is wrong was
+not found, and the documents give no edge for it. The trial stays in the bench patch but is not among the sign-off runs, and the miss is listed in run r18.
 
 The reviewer found the other cases sound: an event one edge before, at and after the snapshot edge is
 counted once, a counter at 65535 reports 65535 and restarts, snapshots of back-to-back requests stand at
