@@ -292,9 +292,9 @@ at 65535, software sees no new event of its kind without  counters restart at ea
 a core reset, which also clears the stream table and      edge, metal-only on the release 1.3
 every context                                             spares
 a status request right behind a dropped status report:    fixed: the drop goes to the counters   bench
-the drop passed two registers, was taken at the second    unregistered and is taken at ``S + 1``, ``intervals``
-request's snapshot edge ``S + 2`` and fell one interval   before that snapshot; a pin of one
-late                                                      register moves in metal
+the drop passed two registers, was taken at the second    unregistered and is taken at           ``intervals``
+request's snapshot edge ``S + 2`` and fell one interval   ``S + 1``, before that snapshot; a pin
+late                                                      of one register moves in metal
 a link reset alone discards a request in the packet       stated in the interface's table: the   not driven
 FIFO (no snapshot) or a report after its snapshot (its    first status report after a link
 counts lost, not counted); software cannot tell which     reset covers an interval of unknown
