@@ -290,3 +290,32 @@ clock and joins a scan chain by moving one chain link. The fix has its own sign-
 keeps the base layers of release 1.3 (the same cells, filler included, in the same places), so that only
 the masks of M1 to M7 and their vias change. An integrator then receives new GDS, netlist, SPEF, timing
 views and constraints, with the abstract, pins and supply straps unchanged.
+
+9. Release 1.4: status counters restart
+=======================================
+
+Release 1.4 is the release 1.3 layout with a metal-only fix (specification, section 5.7). The four 16-bit
+counters of the status report (FIFO overflows, tag mismatches, hold cycles and dropped reports) now count
+the events since the previous status report's snapshot, and stop at 65535 within that interval, where
+release 1.3 counted from the core reset and stopped for good. Software reads each report as the counts of
+one interval and no longer takes differences of those four fields. The counter of bins issued and the
+detection reports are unchanged. A status report that is dropped at a full buffer or discarded by a reset
+takes its interval's counts with it, and the first status report after a link reset covers an interval of
+unknown start (interface description, sections 3 and 4).
+
+The views that change and those that do not are listed in the following table.
+
+=============================== ==========================================================================
+View                            Release 1.4 against release 1.3
+=============================== ==========================================================================
+saida_pdet.gds                  changed on M2 to M7 and V1 to V6; M1 and every base layer as before
+saida_pdet.v                    changed: 107 pins of existing and spare cells on other nets, 10 new nets
+saida_pdet.spef                 changed on the 36 rerouted nets
+saida_pdet_MODE_CORNER.lib      rebuilt; port arcs within LIB_DELTA of release 1.3's
+saida_pdet.lef                  LEF_COMPARE
+saida_pdet_MODE.sdc             the same constraints
+=============================== ==========================================================================
+
+A fab that holds the release 1.3 masks makes again the masks of M2 to M7 and of the vias V1 to V6, twelve
+in all, and keeps the rest. No cell, filler or supply strap moved, so the pins, the outline and the power
+grid are those of release 1.3.

@@ -200,7 +200,12 @@ metal-checks: $(METAL_USED)
 	$(MAKE) checks FLOW_STAGES=0 DESIGN_JSON=$(METAL_DESIGN) BLOCK_BUILD=$(METAL_LAYOUT) CHECKS_BUILD=$(METAL_BUILD)/checks \
 	    SPARE_CHECK=1 SPARE_USED=$(METAL_USED)
 
-.PHONY: metal-patch metal-layout metal-gds metal-scan-check metal-checks
+# The spare check's used list seen to fail on a rewired spare left off it and
+# on an untouched spare put on it
+metal-checks-faults: $(SPARE_LAYOUT)/6_final.def
+	$(MAKE) checks-spares-used-faults CHECK_DEF=$(SPARE_LAYOUT)/6_final.def
+
+.PHONY: metal-patch metal-layout metal-gds metal-scan-check metal-checks metal-checks-faults
 
 # ------------------------------------------------------------------------------
 # Mask change list
