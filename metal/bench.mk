@@ -62,3 +62,18 @@ metal-bench-release13: $(METAL13_DESIGN) $(METAL13_CONFIG) $(PLATFORM_FILES)
 	      echo "the release 1.4 bench failed on the release 1.3 RTL without a status report of the intervals trial"; \
 	      exit 1; }
 	@echo "the release 1.4 bench fails on the release 1.3 RTL, as it must"
+
+# The release 1.4 bench on the release 1.3 layout's netlist, which must fail
+# in the same way
+metal-gatesim-release13: $(SPARE_LAYOUT)/6_final.def $(METAL_SOURCES)/applied
+	@mkdir -p $(METAL13_BUILD)
+	@if signoff run $(METAL_CONFIG) -D build=$(SPARE_LAYOUT) --only gatesim --out $(SIGNOFF_OUT)/metal-gatesim-release13 \
+	    > $(METAL13_BUILD)/gatesim.out 2>&1; then \
+	    echo "the release 1.4 bench passed the release 1.3 layout"; exit 1; \
+	fi
+	@grep -E -- 'fail final/test=[^:]*: fails from .*BENCH FAIL at [0-9.]+ ns: report status' $(METAL13_BUILD)/gatesim.out || \
+	    { tail -n 20 $(METAL13_BUILD)/gatesim.out; \
+	      echo "the release 1.4 bench failed on the release 1.3 layout without a status report"; exit 1; }
+	@echo "the release 1.4 bench fails on the release 1.3 layout, as it must"
+
+.PHONY: metal-gatesim-release13
