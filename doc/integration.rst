@@ -311,8 +311,8 @@ View                            Release 1.4 against release 1.3
 saida_pdet.gds                  changed on M2 to M7 and V1 to V6; M1 and every base layer as before
 saida_pdet.v                    changed: 107 pins of existing and spare cells on other nets, 10 new nets
 saida_pdet.spef                 changed on the 36 rerouted nets
-saida_pdet_MODE_CORNER.lib      rebuilt; port arcs within LIB_DELTA of release 1.3's
-saida_pdet.lef                  LEF_COMPARE
+saida_pdet_MODE_CORNER.lib      rebuilt; every arc within 0.2 ps of release 1.3's
+saida_pdet.lef                  the same, byte for byte
 saida_pdet_MODE.sdc             the same constraints
 =============================== ==========================================================================
 

@@ -33,6 +33,23 @@ saida_pdet_eco,setup_slack_ns,0.045716
 saida_pdet_eco,synth_cells,47339
 saida_pdet_eco,timed_endpoints,70217
 saida_pdet_eco,wire_length_um,954738
+saida_pdet_metal,bench_bins_per_kcycle,1000
+saida_pdet_metal,bench_cycles,23998
+saida_pdet_metal,bench_cycles_per_bin,1
+saida_pdet_metal,burst_throughput_per_kcycle,1000
+saida_pdet_metal,cell_area_um2,10137.9
+saida_pdet_metal,core_area_um2,107057
+saida_pdet_metal,die_area_um2,110787
+saida_pdet_metal,excepted_endpoints,830
+saida_pdet_metal,exceptions,18
+saida_pdet_metal,hold_slack_ns,0.013137
+saida_pdet_metal,max_delays_ns,10.909
+saida_pdet_metal,period_ns,0.909
+saida_pdet_metal,power_mw,94.8056
+saida_pdet_metal,setup_slack_ns,0.045716
+saida_pdet_metal,synth_cells,47378
+saida_pdet_metal,timed_endpoints,70217
+saida_pdet_metal,wire_length_um,955922
 saida_pdet_spare,bench_bins_per_kcycle,1000
 saida_pdet_spare,bench_cycles,23998
 saida_pdet_spare,bench_cycles_per_bin,1
