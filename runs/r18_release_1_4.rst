@@ -71,7 +71,16 @@ On the release 1.3 RTL the release 1.4 bench fails (``make metal-bench-release13
    mismatches 0 holds 0 dropped 0 (...), model interval from edge 22658 to snapshot edge 22771 bins 0
    overflows 1 ...
 
-GATESIM_PARAGRAPH
+On the release 1.3 layout's netlist the release 1.4 bench fails in the same way (``make
+metal-gatesim-release13``, sign-off's gate-level runs): six of its 24 runs fail, among them
+
+.. code-block:: text
+
+   fail final/test=saturation,seed=14: ... BENCH FAIL at 120917.337 ns: report status bins 131840
+   overflows 0 mismatches 0 holds 0 dropped 65535 (2000000000020300000000000000ffff), model interval
+   from edge 132997 to snapshot edge 133014 ...
+
+The same bench passes every run on release 1.4, on the RTL (16 items) and on the layout's netlist (24).
 
 Listed miss: the trial ``behind_drop`` fails at its first attempt, with rpt_ready raised 8 edges before
 the first snapshot. The block drops the first status report where the model's buffer has room, so the
