@@ -30,5 +30,5 @@ r15e  df92ab9      timing     +43.0       0         +11.8     92 edges  0       
 r15   a2a02f9      sign-off   +39.4       0         +13.9     68 edges  0        56,884    9,901
 r16   86ce4cf      sign-off   +45.7       0         +13.3     3 edges   0        57,796    9,990
 r17   3f4f71d      sign-off   +45.7       0         +13.3     3 edges   0        58,951    10,138
-r18   RELCOMMIT    sign-off   +45.7       0         +13.1     3 edges   0        58,951    10,138
+r18   f563bba      sign-off   +45.7       0         +13.1     3 edges   0        58,951    10,138
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
