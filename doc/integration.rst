@@ -10,7 +10,8 @@ straps. These notes give what chip integration needs beyond the interface descri
 ========
 
 The hand-off set is built by ``make handoff`` into ``build/handoff/`` from the final database, and that of
-release 1.3 by ``make spare-handoff`` into ``build/spare/handoff/`` from the spare layout. It contains
+release 1.3 by ``make spare-handoff`` into ``build/spare/handoff/`` from the spare layout, and that of
+release 1.4 by ``make metal-handoff`` into ``build/metal/handoff/`` from the fixed layout. It contains
 the views, reports and scripts in the following table, and ``MANIFEST.txt``, which gives each file's size and
 md5 sum, the stage that made it and the commit and tree state at that time.
 
@@ -49,8 +50,8 @@ DEF and the delivered SPEF, with the project's constraints.
 The IR report takes the cell and macro power from Liberty at TT and adds 3 mW to each 256x256 bank and
 1.5 mW to each 64x256 macro. Each rail is fed over its M7 straps. The fakeram Liberty exists at the typical
 corner only and the cell power comes from the timer's default activity, so every figure of the report is an
-estimate. On the release 1.3 layout (run r17) it gives 184 mW and a worst drop of 1.95% on VDD and 1.75%
-on VSS, as on release 1.2, both in the center column below the two 64x256 macros, near (364, 28) um. Sign-off, which takes the
+estimate. On the release 1.4 layout (run r18) it gives 184 mW and a worst drop of 1.95% on VDD and 1.75%
+on VSS, as on releases 1.2 and 1.3, both in the center column below the two 64x256 macros, near (364, 28) um. Sign-off, which takes the
 activity of the workload run (94.8 mW), finds 0.42%. The default activity gives the combinational logic
 several times the workload's power, so the report's figure is the upper of the two.
 
@@ -106,13 +107,14 @@ clk_core    ``u_context_engine.u_context_pipe.bins_s2[53]$_DFF_P_/CLK``
 clk_link    ``u_packet_fifo.gen_entry[1].entry[41]$_DFF_P_/CLK``
 =========== ===================================================================
 
-The register arrivals of the release 1.3 layout, midway between early and late, are given in the
+The register arrivals of the release 1.4 layout, midway between early and late, are given in the
 following table in ps. These are the block's clock latencies, which the SoC tree balances against. The
 reference stands within 0.3 ps of the mean at every corner. Release 1.1 reaches its registers 42 ps later
 at SS than release 1.0 (413.6, 328.2 and 279.2 ps at SS, TT and FF), because the copies of the pipeline
 stages' clock gates deepen the tree (specification, section 5.3). The ECO of release 1.2 adds 11
 registers on existing leaves and moves the mean by less than 1 ps. The spare flops of release 1.3 are
-not clocked, and the arrivals are those of release 1.2 to 0.1 ps. ``make handoff`` chooses the reference
+not clocked, and the arrivals are those of release 1.2 to 0.1 ps. The fix of release 1.4 adds no sink and
+moves no mean by more than 0.01 ps. ``make handoff`` chooses the reference
 afresh from the final layout and writes it to ``saida_pdet_references.txt``.
 
 ======== ====== ========== ========== ========== ============
@@ -138,21 +140,21 @@ corner, with only the delivered netlist and SPEF, the kit's Liberty (with the cl
 2.4) and the macros' Liberty. The worst slacks must stand within 2 ps of the sign-off run's, whose
 ``report.json`` is named by the make variable ``HANDOFF_SIGNOFF`` (default
 ``build/signoff/saida_pdet/report.json``, and the ECO's run for ``make eco-handoff-check``). The check
-fails if that report is missing, and ``make spare-handoff-check`` takes the spare configuration's run. The
-results of the release 1.3 set are given in the following table in ps.
+fails if that report is missing, and ``make spare-handoff-check`` and ``make metal-handoff-check`` take
+their own configuration's run. The results of the release 1.4 set are given in the following table in ps.
 
 ====== ====== ============== ============== ============= ============= ==========
 Mode   Corner Setup sign-off Setup loaded   Hold sign-off Hold loaded   Apart
 ====== ====== ============== ============== ============= ============= ==========
 func   SS     45.72          45.72          36.28         36.28         0.00
 func   TT     183.92         183.92         22.78         22.78         0.00
-func   FF     223.31         223.31         13.29         13.29         0.00
-shift  SS     5278.63        5278.37        36.28         36.28         0.25
-shift  FF     5624.43        5624.64        13.29         13.29         0.21
+func   FF     223.31         223.31         13.14         13.14         0.00
+shift  SS     5278.54        5278.28        36.28         36.28         0.25
+shift  FF     5624.40        5624.61        13.14         13.14         0.21
 ====== ====== ============== ============== ============= ============= ==========
 
 The differences come from the fixed reference, which stands a fraction of a ps from the register that
-sign-off picks at each corner. Every hold path keeps at least 13.3 ps at FF, the lane and link inputs
+sign-off picks at each corner. Every hold path keeps at least 13.1 ps at FF, the lane and link inputs
 included, since the ECO stage repairs hold up to 15 ps as the flow reads it (runs r11 and r15). The FFT engines' outputs must
 still hold until the clock edge has reached the block's registers, because the minimum input delay is 0
 from the mean arrival.
