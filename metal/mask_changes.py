@@ -318,7 +318,7 @@ def report(arguments, names, rows, changes, wiring_changes, seconds):
     if changes:
         lines += table(("change", "instance", "cell", "placement"), [change for change in changes])
     counts = collections.Counter((kind, cell) for kind, _, cell, _ in wiring_changes)
-    lines += ["", f"via instances changed, all on allowed layers: {len(wiring_changes)}"]
+    lines += ["", f"via instances changed, judged by the layer rows: {len(wiring_changes)}"]
     if counts:
         lines += table(("change", "cell", "count"), [(kind, cell, count) for (kind, cell), count in sorted(counts.items())])
     lines += ["", f"compared in {seconds:.1f} s"]
@@ -375,8 +375,10 @@ def run(arguments):
         if not changes:
             raise Failure("the instance lists differ but no changed instance was found")
 
-        # Routing vias are instances too. One whose every shape lies on an
-        # allowed layer is a wiring change, which the layer rows count.
+        # Routing vias are instances too. One that draws on metal and via
+        # layers alone is a wiring change, which the flattened layer rows
+        # count and judge: a via's M1 pad that lies within a pin changes no
+        # mask.
         def drawn_pairs(layout, cell_name):
             cell = layout.cell(cell_name)
             if cell is None:
@@ -384,13 +386,16 @@ def run(arguments):
             return {(layout.get_info(index).layer, layout.get_info(index).datatype)
                     for index in layout.layer_indexes() if not cell.bbox_per_layer(index).empty()}
 
+        def routing_layer(pair):
+            return re.fullmatch(r"[MV]\d+(\..*)?", layer_label(pair, names)) is not None
+
         def on_allowed_layers(change):
             kind, name, cell, placement = change
             before_cell, _, after_cell = cell.partition(" -> ")
             after_cell = after_cell or before_cell
             layouts = {"removed": [(fresh_before, before_cell)], "added": [(fresh_after, after_cell)],
                        "moved": [(fresh_before, before_cell), (fresh_after, after_cell)]}[kind]
-            return all(is_allowed(pair, names, allowed)
+            return all(routing_layer(pair)
                        for layout, cell_name in layouts for pair in drawn_pairs(layout, cell_name))
 
         wiring_changes = [change for change in changes if on_allowed_layers(change)]
