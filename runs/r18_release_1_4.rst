@@ -9,7 +9,24 @@ counters at each status report's snapshot edge (interface, sections 3 and 4, spe
 made in the metal layers of the release 1.3 layout on its spares, with no cell or filler placed, moved,
 resized or removed (specification, section 5.7).
 
-RELEASE_PARAGRAPH
+Release 1.4 is commit a0163cd. From a clean checkout of f563bba, whose sources differ from a0163cd only in
+the mask change script, with an empty build folder, ``make signoff`` rebuilt the release 1.1 base, the
+release 1.2 ECO, the release 1.3 spare layout and the release 1.4 fix, and ran the whole sign-off of the
+four configurations, the proof of the fix's patch, the mask change list, and the project's own checks and
+the scan shift simulation on the ECO, spare and fixed layouts. All four configurations gave SIGNOFF PASS,
+the base with 29 checks passed and the ECO, spare and metal-only configurations with 30 passed (the record
+among them), the proof passed, and CHECKS PASS and the scan shift followed on all three layouts. The mask
+step failed, so make ended with exit status 2 after 10,077 s: the script then counted 133 routing vias
+``VIA_VIA12`` as instance changes outside the allowed list, because their cell draws on M1, although the
+flattened M1 layer is unchanged. The script now judges via instances by the layer rows (a0163cd), and
+``make mask-changes`` on the same build then passed. The final DEFs of the base (md5 c150dfeb), the ECO
+(074800d8) and the spare layout (dde46d2c) are byte-identical to releases 1.1, 1.2 and 1.3, and that of the
+fix (2599606b) to the working build's on which the record was written. ``make metal-handoff`` (788 s) and
+``make metal-handoff-check`` (249 s) built and checked the hand-off set in the same build: the abstract
+check passed, the delivered constraints load to within 0.25 ps of sign-off's slacks, and the abstract is
+byte-identical to release 1.3's. The excerpts stand in ``runs/excerpts/r18_make_signoff.txt``,
+``r18_mask_changes.txt`` and ``r18_handoff_check.txt``. CI (``.ci/run`` on a clean clone with an empty home
+folder) passed in 810 s on 501e527, whose changes after f563bba are documents only.
 
 1. Rule and review
 ==================
@@ -162,7 +179,24 @@ The release goes on with the first, which the plan and the mask list state, and 
 6. Sign-off
 ===========
 
-SIGNOFF_PARAGRAPH
+``signoff/saida_pdet_metal.toml`` includes the same limits, names the release 1.4 RTL and bench through
+``metal/design.json`` and the resynthesized release 1.4 netlist, and keeps ports, pins, pin order, outline,
+placement, base layers and clock tree of the release 1.3 final DEF. It keeps no metal layer, since the plan
+shows M6 and M7 changing (section 5). The goals and the results are listed in the following table.
+
+================================= ============ ============
+Figure                            Result       Goal
+================================= ============ ============
+cells added, removed, resized     0, 0, 0      0
+cells moved                       0            0
+nets rerouted                     36           at most 40
+setup at SS, func                 +45.7 ps     at least +40
+hold at FF                        +13.1 ps     at least +10
+================================= ============ ============
+
+The equivalence check proves the fixed layout against the resynthesized release 1.4 RTL, the RTL check
+passes, and the mutants are those of release 1.3 (survivors 23, 91 and 94). Power is 94.8 mW and the IR
+drop 0.42%, as in release 1.3.
 
 7. Not checked
 ==============
@@ -172,4 +206,6 @@ SIGNOFF_PARAGRAPH
   trial; the resets runs accept either start of an interval after a link reset.
 - The proof of the patch rests on sign-off's proof of the release 1.3 layout for everything but the 65
   changed registers.
-- The abstract was compared with release 1.3's by a plain difference (section 6).
+- The abstract was compared with release 1.3's by a plain difference of the two files (section 6); the
+  Liberty views were compared arc by arc, every value within 0.2 ps, except one fall transition table of
+  ``rpt_data[80]``, which release 1.3 writes on a template of six load points and release 1.4 on seven.
