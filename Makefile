@@ -13,6 +13,7 @@ include eco/eco.mk
 include eco/formal.mk
 include spare/spare.mk
 include metal/metal.mk
+include speed/speed.mk
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal signoff signoff-run scan-check \
         eco-checks \

@@ -14,6 +14,10 @@ FLOW_THREADS   := 8
 # them, so that neither the flow's rules nor make's warnings touch it.
 FLOW_STAGES    ?= 1
 
+# Settings of another configuration of the block (the speed grade's),
+# sourced by the layout setup after the block's own
+FLOW_SETTINGS  ?=
+
 DESIGN_TOP   := $(shell tclsh flow/lib/design_json.tcl $(DESIGN_JSON) top 2>/dev/null)
 RTL_FILES    := $(shell tclsh flow/lib/design_json.tcl $(DESIGN_JSON) files 2>/dev/null)
 RTL_INCLUDES := $(shell tclsh flow/lib/design_json.tcl $(DESIGN_JSON) inc 2>/dev/null)
@@ -27,6 +31,7 @@ export FLOW_HOME
 export FLOW_BUILD   = $(BLOCK_BUILD)
 export FLOW_SDC     = $(SDC_FUNC)
 export FLOW_THREADS
+export FLOW_SETTINGS
 export PLATFORM_BUILD
 
 .PHONY: platform synth floorplan place cts route eco final gds flow-clean FORCE
@@ -65,7 +70,7 @@ define timed_stage
 	fi
 endef
 
-FLOW_LIB := flow/lib/platform.tcl flow/lib/stage.tcl
+FLOW_LIB := flow/lib/platform.tcl flow/lib/stage.tcl $(FLOW_SETTINGS)
 
 # ------------------------------------------------------------------------------
 # Reduced stack

@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------------------
+# speed.mk -- release 1.5 speed grade at clk_core 1.2 GHz
+# ------------------------------------------------------------------------------
+# Included by the Makefile after metal/metal.mk. The speed grade is a layout
+# of its own from synthesis on, in the product's slot, with the flow's stage
+# rules called into build/speed.
+
+SPEED_BUILD   := build/speed
+SPEED_SOURCES := $(SPEED_BUILD)/src
+SPEED_LAYOUT  := $(SPEED_BUILD)/saida_pdet
+SPEED_DESIGN  := speed/design.json
+SPEED_CONFIG  := signoff/saida_pdet_speed.toml
+SPEED_SDC     := speed/saida_pdet_func.sdc
+
+# The release 1.2 and 1.4 patches, then the speed grade's own
+SPEED_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch \
+                 $(wildcard speed/rtl.patch speed/tb.patch)
+
+.PHONY: speed-sources speed-synth speed-place speed-gds speed-bench
+
+# ------------------------------------------------------------------------------
+# Patched copies
+# ------------------------------------------------------------------------------
+
+SPEED_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/macros/* tb/cells/*)) $(SPEED_PATCHES)
+
+$(SPEED_SOURCES)/sources.md5: FORCE
+	$(call write_stamp,$(SPEED_SOURCE_INPUTS))
+
+$(SPEED_SOURCES)/applied: $(SPEED_SOURCES)/sources.md5
+	rm -rf $(SPEED_SOURCES)/rtl $(SPEED_SOURCES)/tb
+	cp -r rtl tb $(SPEED_SOURCES)/
+	for patch in $(SPEED_PATCHES); do \
+	    patch -d $(SPEED_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@find $(SPEED_SOURCES) -name '*.rej' | grep . && exit 1 || true
+	@echo "$(SPEED_PATCHES)" > $@
+
+speed-sources: $(SPEED_SOURCES)/applied
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# The product's stage rules with the speed grade's design, constraints and
+# settings. The settings file holds every figure in which the speed grade's
+# flow differs from the product's.
+
+SPEED_SETTINGS := speed/settings.tcl
+SPEED_FLOW      = $(MAKE) --no-print-directory DESIGN_JSON=$(SPEED_DESIGN) BLOCK_BUILD=$(SPEED_LAYOUT) \
+                  SDC_FUNC=$(SPEED_SDC) FLOW_SETTINGS=$(SPEED_SETTINGS)
+
+speed-synth: $(SPEED_SOURCES)/applied
+	$(SPEED_FLOW) synth
+
+speed-place: $(SPEED_SOURCES)/applied
+	$(SPEED_FLOW) place
+
+speed-gds: $(SPEED_SOURCES)/applied
+	$(SPEED_FLOW) gds
+
+# The release 1.4 bench on the speed grade's RTL, as the sign-off command
+# runs it
+speed-bench: $(SPEED_SOURCES)/applied
+	signoff run $(SPEED_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/speed-bench
+
+# ------------------------------------------------------------------------------
+# Gap profile
+# ------------------------------------------------------------------------------
+# Failing endpoints by path class at SS under the speed grade's constraints:
+# first on the release 1.4 routed layout with its own parasitics, which gives
+# the work list, then on any stage of the speed layout (placement estimates
+# before routing, extracted wires after it).
+
+SPEED_GAP       := $(SPEED_BUILD)/gap
+SPEED_GAP_STAGE  = FLOW_BUILD=$(SPEED_GAP) FLOW_SDC=$(SPEED_SDC) GAP_DB=$(1).odb GAP_SPEF=$(2) GAP_REPORT=$(3) \
+                   $(PNR) -threads 4 -no_splash -exit speed/gap_profile.tcl
+
+.PHONY: speed-gap-profile
+
+speed-gap-profile: $(METAL_LAYOUT)/6_final.odb $(METAL_LAYOUT)/6_final.spef
+	@mkdir -p $(SPEED_GAP)
+	$(call SPEED_GAP_STAGE,$(METAL_LAYOUT)/6_final,$(METAL_LAYOUT)/6_final.spef,$(SPEED_GAP)/release14.txt) \
+	    > $(SPEED_GAP)/release14.log 2>&1 || { tail -n 20 $(SPEED_GAP)/release14.log; exit 1; }
+	@cat $(SPEED_GAP)/release14.txt
+
+speed-gap-%: $(SPEED_LAYOUT)/%.odb
+	@mkdir -p $(SPEED_GAP)
+	$(call SPEED_GAP_STAGE,$(SPEED_LAYOUT)/$*,$(wildcard $(SPEED_LAYOUT)/$*.spef),$(SPEED_GAP)/$*.txt) \
+	    > $(SPEED_GAP)/$*.log 2>&1 || { tail -n 20 $(SPEED_GAP)/$*.log; exit 1; }
+	@cat $(SPEED_GAP)/$*.txt
