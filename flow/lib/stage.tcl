@@ -150,6 +150,35 @@ proc repair_hold {margin} {
     unset_path_exceptions -hold -from $antenna_inputs
     unset_path_exceptions -hold -to $macro_pins
     repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    repair_macro_hold
+}
+
+# A configuration can ask for a wider hold margin at the macro inputs
+# (macro_hold_margin, in ps), since sign-off reads the gated SRAM clocks later
+# than the flow's own extraction. The pass pads those pins alone.
+proc repair_macro_hold {} {
+    if {![info exists ::macro_hold_margin]} {
+        return
+    }
+    set register_pins {}
+    foreach cell [all_registers -cells] {
+        if {![get_property $cell is_macro]} {
+            lappend register_pins {*}[get_pins -of_objects $cell -filter "direction==input"]
+        }
+    }
+    set_false_path -hold -to $register_pins
+    set_false_path -hold -to [all_outputs]
+    repair_timing -hold -hold_margin $::macro_hold_margin {*}$::hold_repair_options
+    unset_path_exceptions -hold -to $register_pins
+    unset_path_exceptions -hold -to [all_outputs]
+}
+
+# A setting that the configuration's own file may have given first
+proc setting {name value} {
+    upvar #0 $name variable
+    if {![info exists variable]} {
+        set variable $value
+    }
 }
 
 # Optional steps that other scripts of the block add, such as scan

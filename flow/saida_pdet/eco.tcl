@@ -21,7 +21,7 @@ read_spef $build_dir/5_route.spef
 # 10 ps that sign-off must read and the repair aims 2 ps higher again.
 
 set eco_hold_target 13
-set eco_setup_margin 5
+setting eco_setup_margin 5
 set eco_hold_margin  15
 
 proc open_violations {} {
