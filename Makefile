@@ -15,7 +15,7 @@ include spare/spare.mk
 include metal/metal.mk
 include speed/speed.mk
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal signoff signoff-run scan-check \
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal ci-speed signoff signoff-run scan-check \
         eco-checks \
         clean
 
@@ -26,11 +26,13 @@ include speed/speed.mk
 # is proved against the RTL and the placed database is held to the
 # constraints' limits and to the floorplan's own targets. The release 1.2 ECO
 # configuration runs its patched bench, and the release 1.3 spare and
-# release 1.4 metal-only configurations their lock and design.
+# release 1.4 metal-only configurations their lock and design. The release
+# 1.5 speed grade runs its lock and design, and its flow through global
+# placement with the floorplan check.
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
-	$(MAKE) ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal
+	$(MAKE) ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal ci-speed
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -51,6 +53,11 @@ ci-spare: eco-sources
 ci-metal: metal-sources
 	signoff run $(METAL_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/ci-metal
 
+ci-speed: speed-place
+	signoff run $(SPEED_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/ci-speed
+	python3 scripts/check_floorplan.py --def $(SPEED_LAYOUT)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
+	    --chains $(SPEED_LAYOUT)/3_place_chains.txt
+
 ci-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BLOCK_BUILD)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
 	    --chains $(BLOCK_BUILD)/3_place_chains.txt
@@ -61,20 +68,22 @@ ci-floorplan: place
 # Sign-off
 # ------------------------------------------------------------------------------
 # Every stage to GDS of the release 1.1 base, of the release 1.2 ECO on it, of
-# the release 1.3 spare cells on that and of the release 1.4 metal-only fix on
-# the spares, the whole sign-off run of the four configurations, the proof of
-# the fix's gate-level patch, its mask change list, and the project's own
-# checks and the scan shift simulation on the ECO, spare and fixed layouts.
-# Each result is kept, so that one failure does not hide the others, and the
+# the release 1.3 spare cells on that, of the release 1.4 metal-only fix on
+# the spares and of the release 1.5 speed grade, the whole sign-off run of
+# the five configurations, the proof of the fix's gate-level patch, its mask
+# change list, the project's own checks and the scan shift simulation on the
+# ECO, spare, fixed and speed layouts, and the final DEF checksums. Each
+# result is kept, so that one failure does not hide the others, and the
 # target fails if any of them failed.
 
-signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout
+signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout speed-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(ECO_CONFIG) || status=1; \
 	signoff run $(SPARE_CONFIG) || status=1; \
 	signoff run $(METAL_CONFIG) || status=1; \
+	signoff run $(SPEED_CONFIG) || status=1; \
 	$(MAKE) equiv-metal-patch || status=1; \
 	$(MAKE) mask-changes || status=1; \
 	$(MAKE) eco-checks || status=1; \
@@ -83,6 +92,9 @@ signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout
 	$(MAKE) spare-scan-check || status=1; \
 	$(MAKE) metal-checks || status=1; \
 	$(MAKE) metal-scan-check || status=1; \
+	$(MAKE) speed-checks || status=1; \
+	$(MAKE) speed-scan-check || status=1; \
+	$(MAKE) def-checksums || status=1; \
 	exit $$status
 
 # The project's own checks on the ECO layout and the patched RTL

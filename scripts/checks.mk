@@ -144,11 +144,14 @@ hold-groups:
 
 RMW_BUILD := $(CHECKS_BUILD)/rmw_bound
 
+# A layout of the same cycle table is held to its exact span with RMW_SPAN
+RMW_SPAN  ?=
+
 check-rmw-bound:
 	@rm -rf $(RMW_BUILD)
 	$(call run_check,rmw-bound,900,sh -c "verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module rmw_bound_tb -Mdir $(RMW_BUILD) -j $(CHECK_THREADS) -o rmw_bound_tb \
-	    $(SIMULATION_FILES) scripts/rmw_bound/rmw_bound_tb.sv && $(RMW_BUILD)/rmw_bound_tb")
+	    $(SIMULATION_FILES) scripts/rmw_bound/rmw_bound_tb.sv && $(RMW_BUILD)/rmw_bound_tb $(if $(RMW_SPAN),+span=$(RMW_SPAN))")
 
 # The four-state run needs the simulator's own command line
 FOUR_STATE_FILES = $(SIMULATION_FILES) scripts/four_state/four_state_tb.sv

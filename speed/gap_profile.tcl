@@ -53,7 +53,7 @@ proc path_class {start end start_clock end_clock} {
     if {[string match $bank $start] && [string match *context_s2* $end]} {
         return read
     }
-    if {[string match "$bank/u_ram/*" $end] || [string match "$bank/*u_ram/*" $end]} {
+    if {[regexp {u_bank_pair_[0-9]+\.u_bank_(inner|outer)\.u_ram/} $end]} {
         return write
     }
     if {[string match *u_combiner.* $end]} {
@@ -210,5 +210,20 @@ dict for {class description} $class_names {
     if {![dict exists $worst $class]} continue
     lassign [dict get $worst $class] slack path_end start end
     line [format "%-8s %8.1f  %s -> %s" $class $slack $start $end]
+}
+
+# Read path of each bank, with its clock part: the skew between the bank's
+# clock pin and the center register, less the pessimism credit
+line ""
+line [format "%-44s %9s %7s %7s %7s" "read path from bank" "slack ps" logic wire clock]
+set center [get_pins -quiet u_context_engine.u_context_pipe.context_s2*/D]
+set banks [lmap cell [get_cells -quiet *u_bank_pair_*.u_bank_*.u_ram] { get_full_name $cell }]
+foreach bank [lsort $banks] {
+    set path_end [lindex [find_timing_paths -path_delay max -from [get_cells $bank] -to $center] 0]
+    if {$path_end eq ""} {
+        error "no read path from $bank to the center register"
+    }
+    lassign [path_split $path_end] logic wire clock
+    line [format "%-44s %9.1f %7.1f %7.1f %7.1f" $bank [get_property $path_end slack] $logic $wire $clock]
 }
 close $report

@@ -12,9 +12,10 @@ SPEED_DESIGN  := speed/design.json
 SPEED_CONFIG  := signoff/saida_pdet_speed.toml
 SPEED_SDC     := speed/saida_pdet_func.sdc
 
-# The release 1.2 and 1.4 patches, then the speed grade's own
-SPEED_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch \
-                 $(wildcard speed/rtl.patch speed/tb.patch)
+# The release 1.2 and 1.4 patches, the bench correction of release 1.5, and
+# the speed grade's own RTL patch where there is one
+SPEED_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch \
+                 $(wildcard speed/rtl.patch)
 
 .PHONY: speed-sources speed-synth speed-place speed-gds speed-bench
 
@@ -88,3 +89,78 @@ speed-gap-%: $(SPEED_LAYOUT)/%.odb
 	$(call SPEED_GAP_STAGE,$(SPEED_LAYOUT)/$*,$(wildcard $(SPEED_LAYOUT)/$*.spef),$(SPEED_GAP)/$*.txt) \
 	    > $(SPEED_GAP)/$*.log 2>&1 || { tail -n 20 $(SPEED_GAP)/$*.log; exit 1; }
 	@cat $(SPEED_GAP)/$*.txt
+
+# ------------------------------------------------------------------------------
+# Checks and scan shift on the speed layout
+# ------------------------------------------------------------------------------
+# The project's own checks with the speed grade's RTL and constraints. The
+# cycle table is the product's, so every read to write-back takes exactly 14
+# cycles.
+
+SPEED_RMW_SPAN := 14
+
+.PHONY: speed-checks speed-scan-check
+
+speed-checks: $(SPEED_SOURCES)/applied
+	$(MAKE) checks FLOW_STAGES=0 DESIGN_JSON=$(SPEED_DESIGN) BLOCK_BUILD=$(SPEED_LAYOUT) CHECKS_BUILD=$(SPEED_BUILD)/checks \
+	    SDC_FUNC=$(SPEED_SDC) RMW_SPAN=$(SPEED_RMW_SPAN)
+
+speed-scan-check: $(SPEED_LAYOUT)/6_final.v
+	python3 scripts/scan_shift/scan_shift.py --netlist $(SPEED_LAYOUT)/6_final.v \
+	    --chains $(SPEED_LAYOUT)/scan_chains.txt --work $(SPEED_BUILD)/scan_shift
+
+# ------------------------------------------------------------------------------
+# Hand-off of the speed layout
+# ------------------------------------------------------------------------------
+# The hand-off rules of flow/flow.mk on the speed grade's final views, with
+# its own constraints, and the abstract compared with release 1.4's: the
+# SoC takes the speed grade in the product's slot, so size, pins and pin
+# shapes must be the same.
+
+SPEED_FINAL_VIEWS := $(addprefix $(SPEED_LAYOUT)/6_final.,odb def v gds)
+SPEED_HANDOFF     := $(SPEED_BUILD)/handoff
+SPEED_SIGNOFF     ?= $(SIGNOFF_OUT)/saida_pdet_speed/report.json
+
+.PHONY: speed-handoff speed-handoff-check speed-lef-compare speed-lef-faults
+
+speed-handoff: $(SPEED_FINAL_VIEWS)
+	$(MAKE) --no-print-directory $(addprefix -o ,$(SPEED_FINAL_VIEWS)) handoff FLOW_STAGES=0 BLOCK_BUILD=$(SPEED_LAYOUT) \
+	    SDC_FUNC=$(SPEED_SDC) HANDOFF_CONFIG=$(SPEED_CONFIG) HANDOFF_BUILD=$(SPEED_HANDOFF)
+
+speed-handoff-check: $(SPEED_FINAL_VIEWS)
+	$(MAKE) --no-print-directory $(addprefix -o ,$(SPEED_FINAL_VIEWS)) handoff-check FLOW_STAGES=0 BLOCK_BUILD=$(SPEED_LAYOUT) \
+	    SDC_FUNC=$(SPEED_SDC) HANDOFF_CONFIG=$(SPEED_CONFIG) HANDOFF_BUILD=$(SPEED_HANDOFF) HANDOFF_SIGNOFF=$(SPEED_SIGNOFF)
+
+speed-lef-compare:
+	@test -f $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef || { echo "FAIL run make metal-handoff first"; exit 1; }
+	@test -f $(SPEED_HANDOFF)/$(DESIGN_TOP).lef || { echo "FAIL run make speed-handoff first"; exit 1; }
+	python3 scripts/handoff/compare_lef.py $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef $(SPEED_HANDOFF)/$(DESIGN_TOP).lef \
+	    --top $(DESIGN_TOP)
+
+speed-lef-faults:
+	bash tests/cases/lef_compare_faults.sh $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef
+
+# ------------------------------------------------------------------------------
+# Final DEF checksums
+# ------------------------------------------------------------------------------
+# The product's four layouts must rebuild byte for byte whatever the speed
+# grade changes. Their checksums stand in runs/def_checksums.txt; the speed
+# grade's is written beside them.
+
+DEF_CHECKSUMS  ?= runs/def_checksums.txt
+FINAL_DEFS     := $(BLOCK_BUILD)/6_final.def $(ECO_LAYOUT)/6_final.def $(SPARE_LAYOUT)/6_final.def \
+                  $(METAL_LAYOUT)/6_final.def $(SPEED_LAYOUT)/6_final.def
+
+.PHONY: def-checksums
+
+def-checksums:
+	@mkdir -p $(SIGNOFF_OUT)
+	@md5sum $(FINAL_DEFS) | tee $(SIGNOFF_OUT)/def_checksums.txt
+	@status=0; \
+	while read sum file; do \
+	    case "$$sum" in \#*) continue;; esac; \
+	    now=$$(md5sum < $$file 2>/dev/null | cut -c1-32); \
+	    if [ "$$now" != "$$sum" ]; then echo "FAIL $$file: $${now:-missing}, kept as $$sum"; status=1; fi; \
+	done < $(DEF_CHECKSUMS); \
+	if [ $$status -eq 0 ]; then echo "PASS the product's final DEFs are unchanged"; fi; \
+	exit $$status

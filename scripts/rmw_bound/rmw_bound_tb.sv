@@ -14,6 +14,12 @@ module rmw_bound_tb;
   localparam int  TRAIN_GAP     = 48;
   localparam int  TRAIN_COUNT   = 3;
 
+  // With +span=N every read to write-back must take exactly N cycles
+  int span_expected = 0;
+  initial
+    if (!$value$plusargs("span=%d", span_expected))
+      span_expected = 0;
+
   // ---------------------------------------------------------------------------
   // Clocks and reset
   // ---------------------------------------------------------------------------
@@ -301,6 +307,11 @@ module rmw_bound_tb;
     if (writes_lone != 0) begin
       $display("FAIL %0d bank writes after the sweep had no read of their context", writes_lone);
       $fatal(1, "write without read");
+    end
+    if (span_expected != 0 && (span_min != span_expected || span_max != span_expected)) begin
+      $display("FAIL context read to write-back takes %0d to %0d cycles, the cycle table gives %0d", span_min,
+               span_max, span_expected);
+      $fatal(1, "span differs from the cycle table");
     end
     if (span_max > SPAN_LIMIT) begin
       $display("FAIL context read to write-back takes %0d cycles, limit %0d", span_max, SPAN_LIMIT);
