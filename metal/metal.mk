@@ -13,8 +13,9 @@ METAL_CONFIG  := signoff/saida_pdet_metal.toml
 METAL_STAMPS  := $(METAL_LAYOUT)/stamps
 METAL_REPORTS := $(METAL_LAYOUT)/reports
 
-# The release 1.2 patches first, then the release 1.4 ones
-METAL_PATCHES := eco/rtl.patch eco/tb.patch $(wildcard metal/rtl.patch metal/tb.patch)
+# The release 1.2 patches first, then the release 1.4 ones, and the bench
+# correction of release 1.5, which the release 1.4 bench takes too
+METAL_PATCHES := eco/rtl.patch eco/tb.patch $(wildcard metal/rtl.patch metal/tb.patch) speed/bench_fix.patch
 
 .PHONY: metal-sources metal-synth metal-bench
 

@@ -74,7 +74,8 @@
       "+test=resets_packet,resets_report +seed=11",
       "+test=meetings,write_meetings +seed=13",
       "+test=saturation +seed=14",
-      "+test=resets_crossing +seed=15"
+      "+test=resets_crossing +seed=15",
+      "+test=behind_drop +seed=16"
     ]
   },
   "spec": "doc/specification.rst",
