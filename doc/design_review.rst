@@ -323,11 +323,59 @@ trial, ``behind_drop``, raises rpt_ready at later edges in each attempt until th
 is dropped. Its first attempt, 8 edges before the snapshot, fails: the block drops the first status report
 where the model's report buffer has room, so the second report counts a drop that the model does not
 expect. The slot that the report buffer frees after rpt_ready rises reaches the core through the crossing
-FIFO, and the model and the block disagree by one edge on when it is free. Which of the two is wrong was
-not found, and the documents give no edge for it. The trial stays in the bench patch but is not among the sign-off runs, and the miss is listed in run r18.
+FIFO, and the documents gave no edge for it. In release 1.5 the waveform of that attempt showed the bench
+wrong, not the block (run r19). At 0.909 ns the block keeps the first status report and drops the second,
+since the freed slot is free for a write at the fifth clk_core edge after the clk_link edge that follows
+the transfer, and the second report tried one edge earlier. The trial judged the closing status report,
+which counts that drop, with drops already barred, and it read the last report rather than the one right
+behind the drop. The interface's meeting table now states the edge and its range across the crossing, a
+bench correction after the release 1.4 bench patch judges the report right behind the drop, and the
+trial is among the sign-off runs of the release 1.4 and speed grade configurations.
 
 The reviewer found the other cases sound: an event one edge before, at and after the snapshot edge is
 counted once, a counter at 65535 reports 65535 and restarts, snapshots of back-to-back requests stand at
 least three edges apart, a core reset at or after the snapshot edge clears the counters and withdraws the
 report, detection reports dropped behind a waiting status report fall in the next interval, and the bins
 counter and the detection sequence numbers keep their release 1.3 behaviour.
+
+11. Release 1.5: speed grade at 1.2 GHz
+---------------------------------------
+
+The plan of the speed grade (specification, section 5.8) was read by one reviewer against the
+requirements, the plan, the product's limits and constraints and the proposed limits of the speed grade,
+with the release 1.4 figures. The findings are listed in the following table, with the run or test that
+covers each.
+
+========================================================= ========= ==================================== ==========================
+Case                                                      Severity  Fix                                  Covered by
+========================================================= ========= ==================================== ==========================
+S1: the stage budget was the product's, about 760 ps of   serious   about 680 ps of logic less local     gap profile of the
+logic at 0.833 ns; a 760 ps stage needs 886 ps with                 skew, the read row with the          release 1.4 layout by
+setup, clock to output and derate, so the rule selected             measured skew of the far bank, and   class before any change,
+nothing while the worst path (+45.7 ps at 0.909 ns)                 the work list from the release 1.4   and placed timing at SS
+misses by about 30 ps                                               layout timed at 0.833 ns             (run r19)
+S2: a stage added to the read-to-write-back loop moves    serious   every cycle count kept, no stage     the locked bench on the
+the collision after a burst cut after n bins from                   added to the loop; a loop path that  speed grade's RTL and
+n + G = 13 to 14, and the cut-burst run fails on its                no retiming meets goes to the        netlist, and the project's
+hold count and edge bins                                            best-period fallback                 read-to-write-back check
+                                                                                                         at 14 cycles
+S3: the limits did not hold the SoC slot: a die area of   serious   die area held between 110,780 and    sign-off's frozen and
+at most 110,790 um2 passes a 740.0 x 149.7 um die and any           110,790 um2, and a [frozen] table    goals checks, and the
+pin move                                                            from the release 1.4 final DEF       LEF abstract compared
+                                                                    keeping ports, pins, pin order and   with release 1.4's
+                                                                    outline
+S4: the bound of 909 ps on the reset ports would stay     serious   every figure equal to the clk_core   a search of the speed
+beside the two crossing bounds, so an 880 ps reset path             period changes, the reset bound      grade's constraints for
+would pass at 0.833 ns                                              included; section 5.8 lists each     909 in the release, and
+                                                                    changed line                         sign-off's timing of the
+                                                                                                         reset paths
+the macros were counted as a lever, but the bank row      minor     stated: the macros stay, the read    run r19
+takes 702 of the 712 um and the banks stand flush with              chain and write bus keep about
+the north edge                                                      330 um
+the unshared clock derates cost 44.3 ps, 5.3% of the new  minor     a shorter common path is kept in     run r19
+period, and a shorter common path helps mainly the                  reserve for the center column
+center column
+========================================================= ========= ==================================== ==========================
+
+The speed grade needed no RTL patch (run r19), so no logic moves across a stage boundary where a case of
+the interface's meeting table is decided, and no further review of a patch was held.

@@ -165,6 +165,16 @@ bin at a full FIFO (overflow)                        counted once; the bin is di
                                                      at the same edge
 mismatch and overflow in the same cycle              both counted, one flush
 report buffer full                                   the new report is dropped and counted
+report taken on the link while the report buffer is  the place that it frees reaches the core through the
+full (release 1.5 wording)                           report crossing FIFO. A report that enters at the
+                                                     fifth clk_core edge after the clk_link edge that
+                                                     follows the transfer, or later, finds it free, and
+                                                     one that enters earlier is dropped. A clk_link edge
+                                                     in the resolution window of the first synchronizer
+                                                     flop makes it the sixth. Counted from the transfer
+                                                     this is the sixth or seventh clk_core edge, with the
+                                                     phase of the clocks, so of two status requests in a
+                                                     row either report, or neither, can be dropped
 status request and a counted event at the snapshot   the event is counted in the next interval and shows in
 edge (changed in release 1.4)                        the next status report, not in this one
 status request while a 16-bit counter stands at      the report shows 65535 and the counter restarts at the

@@ -642,3 +642,92 @@ keep the plain reset. The detailed router also takes M6 and M7 for some of the n
 global routes stop at M5, because it keeps to a net's guides only as far as they serve it. The masks of M2
 to M7 and of the vias V1 to V6 are therefore made again. M1, whose shapes lie in the cells and the rails,
 and every base layer are kept.
+
+5.8 Speed grade at 1.2 GHz (release 1.5)
+----------------------------------------
+
+The speed grade is a second layout of the release 1.4 function, with clk_core at 0.833 ns (1.2 GHz), for
+gateways whose FFT engines run faster. It has base layers of its own and takes exactly the product's slot:
+the outline of 712.368 x 155.520 um, every pin's name, layer, position and order, the 18 macros in their
+places, the M7 straps that are the supply pins, the port budgets, clk_link at 625 MHz, the shift mode, the
+uncertainties, the 5% OCV and the corners. The function, the cycle table of section 2.1 and every latency
+that the interface states are those of release 1.4, including the 14 cycles from context read to
+write-back.
+
+The budgets at SS with 5% OCV are listed in the following table. A stage has 833 - 30 = 803 ps. The scan
+flop takes about 60 ps from clock to output and 25 ps of setup, and the late derate acts on the flop and the
+logic, so (803 - 25) / 1.05 - 60 leaves about 680 ps of logic per stage before local skew. The read path's
+clock part is the skew between the bank's clock pin and the center register, less the pessimism credit,
+measured on the release 1.4 layout (run r19): 14 to 17 ps from the two far banks and at most 49 ps from any
+bank.
+
+========================================= ========================== ===================================
+Path                                      Available at 0.833 ns      Plan
+========================================= ========================== ===================================
+antenna pin to input register             833 - 360 - 30 = 443 ps    register at the pin
+bank read to center register              803 - 25 ps setup less     240 ps SRAM derated, four chain
+                                          derate, about 710 ps,      levels and the center select in
+                                          less 14 to 49 ps of skew   LVT, about 85 ps a level
+center register to bank write, address    803 - 55 ps setup = 748 ps about 330 um of buffered bus
+register to register                      about 680 ps of logic      the product's stages, synthesized
+                                          less local skew            at the new period
+link ports, SRAM input hold               as in section 5.5          unchanged
+========================================= ========================== ===================================
+
+The work list is the release 1.4 routed layout timed with its own parasitics under the speed grade's
+constraints at SS in the functional mode (run r19, before any change). Its failing endpoints by path class
+are listed in the following table, with the split of each class's worst path into logic (cells from the
+launching clock, SRAM access included), wire and clock (launch less capture latency, less the pessimism
+credit).
+
+============================================== ======= ======== ======== ======= ======= =======
+Class                                          Failing Worst ps TNS ps   Logic   Wire    Clock
+============================================== ======= ======== ======== ======= ======= =======
+bank read chain to the center                  0       +3.3     0        697.3   62.5    17.6
+center to the bank write and address legs      0       +62.5    0        576.2   67.3    46.9
+combiner multiply, tree and squares            129     -33.8    -2,082   792.2   4.3     6.6
+detector and updater                           125     -39.7    -2,049   790.1   2.9     16.5
+antenna inputs, transport stages and aligner   1       -1.1     -1       713.9   14.6    39.7
+sequencer to stream table                      19      -35.6    -437     751.2   12.7    24.7
+crossings and resets                           3       -17.3    -37      688.6   36.3    46.5
+status, report queue and other                 1       -3.1     -3       759.9   15.1    9.3
+============================================== ======= ======== ======== ======= ======= =======
+
+Every failing class is bound by logic, with at most 36 ps of wire on its worst path, and the read chain and
+the write legs meet the new period on the product's placement. The worst paths are chains of full adders
+(nine FAx1 levels in the updater's energy sum) and the squaring and tree adders of the combiner, mapped for
+0.909 ns. The plan for each class follows.
+
+- Combiner, detector and updater, stream table. Synthesis maps the logic for 0.833 ns, which gives shorter
+  adder structures. The repairs after placement, the tree and routing then take SLVT cells on the paths that
+  still miss. The SLVT share is planned at about 15% of cells, against 10.7% in release 1.4 and the limit
+  of 32%, almost all of it in the context engine.
+- Read chain and write legs. Placement and the LVT chain of the product. A register at the chain's midpoint
+  would add a cycle between read and write-back and is not used.
+- Antenna inputs, transport stages and aligner. The registers at the pins and the two transport stages of
+  the product. The aligner's one failing path is logic and is left to synthesis.
+- Crossings and resets. The reset's distribution from the synchronizer to the counters is repaired by
+  buffering under the new bounds.
+- Clock. The product's tree. A shorter common path would help pairs in the center column, whose unshared
+  derate is at most 46.9 ps on the worst paths above, and is kept in reserve.
+
+No retiming across stage boundaries is planned, so there is no RTL patch unless placed timing shows a
+class that the threshold mix and placement cannot meet. The functional constraints are those of release
+1.4 with the four lines that hold the clk_core period changed, listed in the following table. The shift
+constraints hold no figure of the functional period and are the product's.
+
+=============================================================================== =========================
+Line of the speed grade's functional constraints                                Release 1.4
+=============================================================================== =========================
+``create_clock -name clk_core -period 833``                                     ``-period 909``
+``set_max_delay 833 -ignore_clock_latency -from $reset_inputs``                 ``set_max_delay 909``
+``set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_link] -to ...`` ``set_max_delay 909``
+``set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to ...`` ``set_max_delay 909``
+=============================================================================== =========================
+
+The floorplan, pin and grid scripts of the product build the outline, the pins, the macro places and the
+straps, so the M7 straps stay at 16% of their tracks and the M6 straps at 13%, within the limit of 20%.
+Settings in which the speed grade's flow differs from the product's stand in a file of its own, so that
+the product's four layouts rebuild unchanged. Dynamic power rises about 9% at the same activity per cycle,
+which the product's grid carries within the 3% limit. Hold, scan shift, the crossings and the reset lengths
+are those of the product and are checked on the speed grade's layout.
