@@ -160,9 +160,15 @@ proc repair_macro_hold {} {
     if {![info exists ::macro_hold_margin]} {
         return
     }
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [$inst getName] 1
+        }
+    }
     set register_pins {}
     foreach cell [all_registers -cells] {
-        if {![get_property $cell is_macro]} {
+        if {![dict exists $macros [get_full_name $cell]]} {
             lappend register_pins {*}[get_pins -of_objects $cell -filter "direction==input"]
         }
     }
