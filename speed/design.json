@@ -73,9 +73,8 @@
       "+test=random,dropped_hold +seed=10",
       "+test=resets_packet,resets_report +seed=11",
       "+test=meetings,write_meetings +seed=13",
-      "+test=saturation +seed=14",
-      "+test=resets_crossing +seed=15",
-      "+test=behind_drop +seed=16"
+      "+test=saturation,behind_drop +seed=14",
+      "+test=resets_crossing +seed=15"
     ]
   },
   "spec": "doc/specification.rst",
