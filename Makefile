@@ -74,28 +74,51 @@ ci-floorplan: place
 # change list, the project's own checks and the scan shift simulation on the
 # ECO, spare, fixed and speed layouts, and the final DEF checksums. Each
 # result is kept, so that one failure does not hide the others, and the
-# target fails if any of them failed.
+# target fails if any of them failed. The sign-off runs go three at a time,
+# so each configuration gives the command twice its usual patience.
 
 signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout speed-gds
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	signoff run $(ECO_CONFIG) || status=1; \
-	signoff run $(SPARE_CONFIG) || status=1; \
-	signoff run $(METAL_CONFIG) || status=1; \
-	signoff run $(SPEED_CONFIG) || status=1; \
-	$(MAKE) equiv-metal-patch || status=1; \
-	$(MAKE) mask-changes || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-scan-check || status=1; \
-	$(MAKE) spare-checks || status=1; \
-	$(MAKE) spare-scan-check || status=1; \
-	$(MAKE) metal-checks || status=1; \
-	$(MAKE) metal-scan-check || status=1; \
-	$(MAKE) speed-checks || status=1; \
-	$(MAKE) speed-scan-check || status=1; \
-	$(MAKE) def-checksums || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j 3 $(SIGNOFF_LANES)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "make signoff passed: five configurations, the patch proof, the mask list, checks and scan shift"
+
+# The three lanes run side by side, each step after the other within its
+# lane, and every step's output goes to a log of its own in SIGNOFF_OUT.
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
+SIGNOFF_LANES  := signoff-lane-product signoff-lane-spare signoff-lane-speed
+
+define signoff_step
+	@echo "start $(1)"; \
+	if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then echo "done  $(1)"; \
+	else echo "FAIL  $(1) (log $(SIGNOFF_OUT)/$(1).log)"; echo $(1) >> $(SIGNOFF_FAILED); fi; \
+	grep -E '^SIGNOFF|PASS$$|FAIL' $(SIGNOFF_OUT)/$(1).log | tail -n 3
+endef
+
+.PHONY: $(SIGNOFF_LANES)
+
+signoff-lane-product:
+	$(call signoff_step,signoff_saida_pdet,signoff run $(SIGNOFF_CONFIG))
+	$(call signoff_step,signoff_saida_pdet_eco,signoff run $(ECO_CONFIG))
+	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks)
+	$(call signoff_step,eco-scan-check,$(MAKE) --no-print-directory eco-scan-check)
+
+signoff-lane-spare:
+	$(call signoff_step,signoff_saida_pdet_spare,signoff run $(SPARE_CONFIG))
+	$(call signoff_step,signoff_saida_pdet_metal,signoff run $(METAL_CONFIG))
+	$(call signoff_step,spare-checks,$(MAKE) --no-print-directory spare-checks)
+	$(call signoff_step,spare-scan-check,$(MAKE) --no-print-directory spare-scan-check)
+	$(call signoff_step,metal-checks,$(MAKE) --no-print-directory metal-checks)
+	$(call signoff_step,metal-scan-check,$(MAKE) --no-print-directory metal-scan-check)
+
+signoff-lane-speed:
+	$(call signoff_step,signoff_saida_pdet_speed,signoff run $(SPEED_CONFIG))
+	$(call signoff_step,equiv-metal-patch,$(MAKE) --no-print-directory equiv-metal-patch)
+	$(call signoff_step,mask-changes,$(MAKE) --no-print-directory mask-changes)
+	$(call signoff_step,speed-checks,$(MAKE) --no-print-directory speed-checks)
+	$(call signoff_step,speed-scan-check,$(MAKE) --no-print-directory speed-scan-check)
+	$(call signoff_step,def-checksums,$(MAKE) --no-print-directory def-checksums)
 
 # The project's own checks on the ECO layout and the patched RTL
 eco-checks:
