@@ -67,3 +67,20 @@ saida_pdet_spare,setup_slack_ns,0.045716
 saida_pdet_spare,synth_cells,47339
 saida_pdet_spare,timed_endpoints,70217
 saida_pdet_spare,wire_length_um,955490
+saida_pdet_speed,bench_bins_per_kcycle,1000
+saida_pdet_speed,bench_cycles,24001
+saida_pdet_speed,bench_cycles_per_bin,1
+saida_pdet_speed,burst_throughput_per_kcycle,1000
+saida_pdet_speed,cell_area_um2,10048.4
+saida_pdet_speed,core_area_um2,107057
+saida_pdet_speed,die_area_um2,110787
+saida_pdet_speed,excepted_endpoints,830
+saida_pdet_speed,exceptions,18
+saida_pdet_speed,hold_slack_ns,0.012508
+saida_pdet_speed,max_delays_ns,10.833
+saida_pdet_speed,period_ns,0.833
+saida_pdet_speed,power_mw,98.8142
+saida_pdet_speed,setup_slack_ns,0.02585
+saida_pdet_speed,synth_cells,46873
+saida_pdet_speed,timed_endpoints,70225
+saida_pdet_speed,wire_length_um,939466
