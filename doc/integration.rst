@@ -321,3 +321,53 @@ saida_pdet_MODE.sdc             the same constraints
 A fab that holds the release 1.3 masks makes again the masks of M2 to M7 and of the vias V1 to V6, twelve
 in all, and keeps the rest. No cell, filler or supply strap moved, so the pins, the outline and the power
 grid are those of release 1.3.
+
+10. Release 1.5: speed grade at 1.2 GHz
+=======================================
+
+The speed grade is the release 1.4 function laid out anew with clk_core at 0.833 ns (1.2 GHz), for
+gateways whose FFT engines run faster (specification, section 5.8). It is built by ``make speed-gds``
+and its hand-off set by ``make speed-handoff`` into ``build/speed/handoff``, with the same files as the
+product's (section 1). Software sees the release 1.4 block: the same registers, reports, latencies in
+cycles and meeting outcomes.
+
+A chip team that takes the speed grade in place of release 1.4 keeps the slot and changes the views that
+carry timing and power, as listed in the following table.
+
+=============================== ==========================================================================
+View                            Speed grade against release 1.4
+=============================== ==========================================================================
+saida_pdet.lef                  the same, byte for byte: outline, pins, pin layers and shapes, the M7
+                                supply pins and the obstructions
+saida_pdet.gds                  a layout of its own on every layer, in the same outline and pins
+saida_pdet.v, saida_pdet.spef   a netlist and parasitics of their own
+saida_pdet_MODE_CORNER.lib      new: clk_core at 0.833 ns and the speed grade's arcs and latencies
+saida_pdet_func.sdc             clk_core at 833 ps, with the reset and crossing bounds at 833 ps; every
+                                port budget as before
+saida_pdet_shift.sdc            the product's
+=============================== ==========================================================================
+
+The register arrivals of the speed grade, midway between early and late, are given in the following
+table in ps. clk_core reaches its registers about 47 ps sooner at SS than in release 1.4, and clk_link
+about 35 ps later, so the SoC's tree must be balanced to these figures and not to the product's.
+
+======== ====== ========== ============ ============
+Clock    Corner Mean       Release 1.4  Reference
+======== ====== ========== ============ ============
+clk_core SS     409.3      456.6        409.2
+clk_core TT     318.8      351.2        318.9
+clk_core FF     266.6      290.8        266.6
+clk_link SS     361.3      326.7        361.3
+clk_link TT     284.5      252.7        284.4
+clk_link FF     240.3      210.9        240.1
+======== ====== ========== ============ ============
+
+The worst slacks at sign-off are +25.9 ps for setup at SS and +12.5 ps for hold at FF in both modes, and
+the delivered constraints load to sign-off's slacks within 2 ps (``make speed-handoff-check``). The
+workload draws 98.8 mW at TT against 94.8 mW for release 1.4, 4% more, and the static drop is 0.40% of
+the supply on VDD and 0.37% on VSS at sign-off. The hand-off's IR report, with the timer's default
+activity (section 1), gives 1.35% and 1.40% against 1.95% and 1.75% for release 1.4. Both rest on the
+fakeram's typical-only Liberty and are estimates. The grid, the
+supply pins and their currents' path are those of the product. The pins, the outline and the port budgets
+are unchanged, so the SoC's floorplan and routing to the block stay as they are. The speed grade has no
+spare cells, so a metal-only fix of release 1.4 does not carry over to it.
