@@ -726,7 +726,8 @@ Line of the speed grade's functional constraints                                
 =============================================================================== =========================
 
 The floorplan, pin and grid scripts of the product build the outline, the pins, the macro places and the
-straps, so the M7 straps stay at 16% of their tracks and the M6 straps at 13%, within the limit of 20%.
+straps, so the M7 straps stay at 15.1% of their tracks and the M6 straps at 11.7%, within the limit of
+20%.
 Settings in which the speed grade's flow differs from the product's stand in a file of its own, so that
 the product's four layouts rebuild unchanged. Dynamic power rises about 9% at the same activity per cycle,
 which the product's grid carries within the 3% limit. Hold, scan shift, the crossings and the reset lengths
