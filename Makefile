@@ -74,18 +74,19 @@ ci-floorplan: place
 # change list, the project's own checks and the scan shift simulation on the
 # ECO, spare, fixed and speed layouts, and the final DEF checksums. Each
 # result is kept, so that one failure does not hide the others, and the
-# target fails if any of them failed. The sign-off runs go three at a time,
-# so each configuration gives the command twice its usual patience.
+# target fails if any of them failed. The steps run one at a time, since two
+# sign-off runs of this block side by side fill the machine's memory and
+# three were stopped by the kernel (r19).
 
 signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout speed-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory -j 3 $(SIGNOFF_LANES)
+	@$(MAKE) --no-print-directory -j 1 $(SIGNOFF_LANES)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff passed: five configurations, the patch proof, the mask list, checks and scan shift"
 
-# The three lanes run side by side, each step after the other within its
-# lane, and every step's output goes to a log of its own in SIGNOFF_OUT.
+# The steps of the three lanes run one after the other, and every step's
+# output goes to a log of its own in SIGNOFF_OUT.
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 SIGNOFF_LANES  := signoff-lane-product signoff-lane-spare signoff-lane-speed
 

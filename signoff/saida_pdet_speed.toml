@@ -5,10 +5,6 @@
 include = ["signoff/saida_pdet_speed.limits.toml"]
 design  = "speed/design.json"
 
-# make signoff runs three configurations side by side, so every tool gets
-# twice its usual time
-patience = 2
-
 [vars]
 build    = "build/speed/saida_pdet"
 platform = "build/platform"
