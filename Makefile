@@ -74,21 +74,22 @@ ci-floorplan: place
 # change list, the project's own checks and the scan shift simulation on the
 # ECO, spare, fixed and speed layouts, and the final DEF checksums. Each
 # result is kept, so that one failure does not hide the others, and the
-# target fails if any of them failed. The steps run one at a time, since two
-# sign-off runs of this block side by side fill the machine's memory and
-# three were stopped by the kernel (r19).
+# target fails if any of them failed. The sign-off runs go one at a time,
+# since two of this block side by side fill the machine's memory and three
+# were stopped by the kernel (r19), and the checks run beside them.
 
 signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout speed-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory -j 1 $(SIGNOFF_LANES)
+	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_LANES)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff passed: five configurations, the patch proof, the mask list, checks and scan shift"
 
-# The steps of the three lanes run one after the other, and every step's
-# output goes to a log of its own in SIGNOFF_OUT.
+# Two lanes, the sign-off runs and the project's checks, run side by side,
+# each step after the other within its lane, and every step's output goes to
+# a log of its own in SIGNOFF_OUT.
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
-SIGNOFF_LANES  := signoff-lane-product signoff-lane-spare signoff-lane-speed
+SIGNOFF_LANES  := signoff-lane-runs signoff-lane-checks
 
 define signoff_step
 	@echo "start $(1)"; \
@@ -99,24 +100,22 @@ endef
 
 .PHONY: $(SIGNOFF_LANES)
 
-signoff-lane-product:
+signoff-lane-runs:
 	$(call signoff_step,signoff_saida_pdet,signoff run $(SIGNOFF_CONFIG))
 	$(call signoff_step,signoff_saida_pdet_eco,signoff run $(ECO_CONFIG))
-	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks)
-	$(call signoff_step,eco-scan-check,$(MAKE) --no-print-directory eco-scan-check)
-
-signoff-lane-spare:
 	$(call signoff_step,signoff_saida_pdet_spare,signoff run $(SPARE_CONFIG))
 	$(call signoff_step,signoff_saida_pdet_metal,signoff run $(METAL_CONFIG))
+	$(call signoff_step,signoff_saida_pdet_speed,signoff run $(SPEED_CONFIG))
+
+signoff-lane-checks:
+	$(call signoff_step,equiv-metal-patch,$(MAKE) --no-print-directory equiv-metal-patch)
+	$(call signoff_step,mask-changes,$(MAKE) --no-print-directory mask-changes)
+	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks)
+	$(call signoff_step,eco-scan-check,$(MAKE) --no-print-directory eco-scan-check)
 	$(call signoff_step,spare-checks,$(MAKE) --no-print-directory spare-checks)
 	$(call signoff_step,spare-scan-check,$(MAKE) --no-print-directory spare-scan-check)
 	$(call signoff_step,metal-checks,$(MAKE) --no-print-directory metal-checks)
 	$(call signoff_step,metal-scan-check,$(MAKE) --no-print-directory metal-scan-check)
-
-signoff-lane-speed:
-	$(call signoff_step,signoff_saida_pdet_speed,signoff run $(SPEED_CONFIG))
-	$(call signoff_step,equiv-metal-patch,$(MAKE) --no-print-directory equiv-metal-patch)
-	$(call signoff_step,mask-changes,$(MAKE) --no-print-directory mask-changes)
 	$(call signoff_step,speed-checks,$(MAKE) --no-print-directory speed-checks)
 	$(call signoff_step,speed-scan-check,$(MAKE) --no-print-directory speed-scan-check)
 	$(call signoff_step,def-checksums,$(MAKE) --no-print-directory def-checksums)
