@@ -7,7 +7,8 @@ at SS with the constraints of mode ``func`` and hold is the worst of SS and FF. 
 sign-off command's extracted figures, a timing row those of ``signoff run --only slack,clocks`` on the
 routed layout, and a route row the flow's own. Overflow is the global router's count of gcell edges over
 the adjusted capacity, DRC the router's markers. Cells are standard cells without fill, and the area is
-theirs. A record of each run stands beside this file, r12b in the record of r12 and r15e in that of r15.
+theirs. A record of each run stands beside this file, r12b in the record of r12, r15e in that of r15, and the
+speed grade's attempts r19a and r19b in that of r19. Rows r19a to r19 are the speed grade at 0.833 ns.
 
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
 Run   Commit       Stage      WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC      Cells     Area (um2)
@@ -31,4 +32,7 @@ r15   a2a02f9      sign-off   +39.4       0         +13.9     68 edges  0       
 r16   86ce4cf      sign-off   +45.7       0         +13.3     3 edges   0        57,796    9,990
 r17   3f4f71d      sign-off   +45.7       0         +13.3     3 edges   0        58,951    10,138
 r18   f563bba      sign-off   +45.7       0         +13.1     3 edges   0        58,951    10,138
+r19a  5fb42c5      sign-off   +6.7        0         +8.7      47 edges  0        58,048    10,013
+r19b  2f0afd2      sign-off   +32.2       0         +7.7      46 edges  0        58,398    10,031
+r19   415b458      sign-off   +25.9       0         +12.5     77 edges  0        58,437    10,048
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
