@@ -379,3 +379,52 @@ center column
 
 The speed grade needed no RTL patch (run r19), so no logic moves across a stage boundary where a case of
 the interface's meeting table is decided, and no further review of a patch was held.
+
+12. Release 1.6: low-power revision at 1.1 GHz
+----------------------------------------------
+
+The power recovery plan of the low-power revision was read by one reviewer against the requirements, the
+plan and the project's run records, with no flow run. Four serious faults and one minor one were found,
+and each is fixed in the plan (specification, section 5.9). The power profile of the release 1.4 layout
+(run r20) then added two findings of its own. All are listed in the following table, with the run or test
+that covers each.
+
+========================================================= ========= ==================================== ==========================
+Case                                                      Severity  Fix                                  Covered by
+========================================================= ========= ==================================== ==========================
+P1: the workload carries a bin on all but about 400 of    serious   idle-cycle levers dropped, the bar   the power profile of the
+its 23,998 cycles, so operand isolation and held buses              set at 92.0 mW, every lever bounded  release 1.4 layout and its
+save at most about 0.6 mW, and hold buffers and tree                from the profile before any change,  bounds table (run r20,
+cells were put at 0.6 and 0.3 mW; against a bar of                  and a miss recorded at once if the   make lp-profile)
+90.0 mW that left 3.3 mW to levers that were not sized              bounds fall short
+P2: an early clock at the input registers cannot clear    serious   the lever is dropped, and the input  sign-off's port-register
+the port hold at FF within the window: about 47 ps of               registers stay on ungated leaves at  skew check on the
+offset is needed for +10 ps, beyond the 45 ps                       the mean arrival                     revision's layout
+port-register window, and the same tree offset is about
+73 ps at SS
+P3: a gate that synthesis inserts has its test pin        serious   every gate is written in the RTL     the scan shift simulation
+unconnected, so with scan_en high its registers miss                patch through the clock gate         on the revision's layout
+shift edges whenever the enable's own flop holds 0                  wrapper with its test enable on      and the lockstep run of
+                                                                    scan_en; the hold padding of each    both RTLs
+                                                                    split clock path is counted against
+                                                                    its gain
+P4: a new tree moves the latency that the SoC balances    serious   each clock's mean register arrival   the project's clock report
+to; tree changes moved it by +42 ps in release 1.1 and              stays within 10 ps of release 1.4's  on both layouts and their
+-47 ps in the speed grade, and a tree 15 ps later at FF             at SS, TT and FF                     comparison (make
+takes that from the antenna inputs' hold in the SoC                                                      lp-arrivals), seen to fail
+while the block's own sign-off still passes                                                              on a mean moved 10.5 ps
+moving clock gates to their registers' centroid raised    minor     gates stay next to their enable      run r20
+the latency from 492 to 516 ps and the register hold                logic; the first lever adds no gate
+padding from 343 to 546 buffers in release 1.1
+the plan's bound for the tree cells (0.3 mW) is their     profile   the tree is not taken as a lever,    run r20
+leaves' own power; with the nets that they drive, the               since fewer leaves at the same mean
+tree buffers draw 8.5 mW, and a tree of fewer leaves                arrival need a new tree (P4); the
+sheds at most 2.1 mW                                                gates that follow the data stop the
+                                                                    leaves below them instead
+the held registers are mostly behind gates that open on   profile   the stage gates of the contexts in   the lockstep run of both
+every bin: the contexts in flight keep their word on                flight, of the selected word and of  RTLs, the locked bench on
+about 98% of their enabled edges, because most contexts             the write word open only when the    the revision's RTL and
+of a burst are equal from bin to bin, so valid-based                word would change; an enable that    netlist, and the power
+enables cannot stop them                                            compares a stage's input with its    check (run r20)
+                                                                    word keeps every output as it was
+========================================================= ========= ==================================== ==========================

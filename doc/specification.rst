@@ -732,3 +732,123 @@ Settings in which the speed grade's flow differs from the product's stand in a f
 the product's four layouts rebuild unchanged. Dynamic power rises about 9% at the same activity per cycle,
 which the product's grid carries within the 3% limit. Hold, scan shift, the crossings and the reset lengths
 are those of the product and are checked on the speed grade's layout.
+
+5.9 Low-power revision at 1.1 GHz (release 1.6)
+-----------------------------------------------
+
+The low-power revision is a third layout of the release 1.4 function at the product's 0.909 ns, with base
+layers of its own, in exactly the product's slot: the outline of 712.368 x 155.520 um, every pin's name,
+layer, position and order, the M7 supply pins, the 18 macros in their places, the port budgets, both clocks
+and their mean register arrivals, scan shift at 100 MHz, the uncertainties, the 5% OCV and the corners. It
+draws at most 92.0 mW on the product's workload, against 94.8 mW for release 1.4. The constraints are the
+product's, unchanged.
+
+Power is that of sign-off's power check: the workload test on the final netlist with extracted parasitics
+at TT, with 3 mW added for each bank and 1.5 mW for each table. The split of release 1.4 (run r20, a
+power-only sign-off run on the release 1.4 routed layout, before any change) is given in the following
+table in mW.
+
+=========================== ======= =============================== =======
+Sign-off's split            mW      Sign-off's split                mW
+=========================== ======= =============================== =======
+total                       94.81   clock network                   9.95
+internal                    28.99   sequential                      16.55
+switching                   12.39   combinational                   8.39
+leakage                     2.43    macros, 51.0 added              59.92
+=========================== ======= =============================== =======
+
+Every instance of the layout was then given one role from the netlist's connections and the workload's
+activity at each pin (``lp/power_profile.py``, run r20). A register's internal power is split into its
+clock pin's share, fitted per cell type against the clock pin's transitions (about 0.6 fJ a transition),
+and the rest, which goes with its data. No instance was left unclassified. The roles are listed in the
+following table in mW.
+
+================================= ======= ======== ========= ======= ======
+Role                              Cells   Internal Switching Leakage Total
+================================= ======= ======== ========= ======= ======
+register clock pins               15,293  11.54    0         0       11.54
+macros, Liberty power only        18      6.58     0.01      2.32    8.92
+clock tree buffers and their nets 833     3.65     4.81      0.00    8.46
+combinational logic               32,273  2.41     4.65      0.05    7.10
+register data                     15,293  3.58     1.42      0.01    5.01
+clock gates                       336     0.67     0.80      0.02    1.49
+hold padding, port inputs         1,704   0.42     0.11      0       0.53
+hold padding, all other kinds     1,174   0.03     0.02      0       0.05
+bank write bus                    2,066   0.05     0.32      0.01    0.39
+bank address and control          371     0.04     0.22      0       0.25
+bank read bus                     3,048   0.01     0.04      0.01    0.07
+================================= ======= ======== ========= ======= ======
+
+Of the 34.9 mW in the standard cells, 21.5 mW is the clock: register clock pins, the trees with their
+nets, and the gates. The combiner draws 2.9 mW of the logic, the aligner 1.5 mW and the updater 1.5 mW.
+Each macro is clocked only in the cycles in which it is enabled (0.133 edges a cycle at each bank, 0.059 at
+the stream table and 0.003 at the report buffer), so the macros' clocks offer nothing.
+
+The register clock pins are the largest share, and most of their edges change nothing. A register edge
+counts as idle when the register's output does not toggle on it. The groups with the most idle clock power
+are listed in the following table in mW, with the leaf drivers' share of the same edges (the power of the
+buffer or gate that drives the register's clock net, divided over its loads).
+
+================================================== ======= ===== ====== ====== ======================
+Register group                                     Gate    Bits  Clock  Idle   Leaf share of idle
+================================================== ======= ===== ====== ====== ======================
+stream table entry stages 2 to 8                   none    343   0.44   0.44   0.19
+contexts in flight, each of stages 2 to 10         stage   234   0.30   0.30   0.14 to 0.19
+estimates at stage 11, selected word at stage 12   stage   224   0.29   0.28   0.16
+write word at stage 13                             stage   234   0.30   0.30   0.18
+candidates, each of stages 8 to 11                 stage   224   0.29   0.19   0.08 to 0.10
+sequencer tags                                     none    156   0.20   0.17   0.07
+combiner products, I and Q                         stage   288   0.37   0.24   0.10
+bins in flight, each of stages 1 to 7              stage   160   0.21   0.10   0.04
+================================================== ======= ===== ====== ====== ======================
+
+The contexts in flight hold because most contexts of a burst are equal from bin to bin. An estimate
+changes only at a confirmed peak, and a context that has never confirmed a peak stays zero, so the
+words passing a stage are the same on about 98% of its enabled edges, while the stage's gate opens on every
+bin. The candidates and bins follow the antenna data and change on most bins.
+
+Each lever of the plan is bounded from this profile before any change (``lp/power_bounds.py``, run r20),
+as listed in the following table.
+
+============================== ======== =====================================================================
+Lever                          Bound mW How
+============================== ======== =====================================================================
+clock gating of held registers 13.67    every idle register edge, 9.03 mW at the clock pins and 4.64 mW at
+                                        the leaf drivers
+macro clocks                   0.00     macro clock edges beyond the enabled cycles
+sizing                         0.22     internal and leakage power of the 6,035 logic and bus cells above
+                                        their family's smallest usable size, scaled by the size they shed
+hold padding                   0.58     all power of the 2,878 hold cells, 0.53 mW of it at port inputs
+clock tree                     2.13     internal and leakage power of the 587 leaf buffers
+============================== ======== =====================================================================
+
+The bounds add up to 16.6 mW, over the 2.8 mW to recover. The plan's figure of 0.3 mW for the tree cells is
+their leaves' own power at low activity. With their nets' switching, which follows the register clock pins,
+the tree buffers draw 8.5 mW.
+
+The levers are taken in the following order, each measured on its own.
+
+1. Enables that follow the data on the stage gates of the contexts in flight. The gates of stages 3 to 11
+   of the context pipe, the select gate of stage 12 and the write gate of stage 13 open only when the
+   stage's word would change: each enable is the stage's valid and a comparison of the word at the stage's
+   input with the word it holds. A stage that keeps its word holds exactly what an edge would have
+   loaded, so every output stays cycle for cycle as in release 1.4. No gate is added or moved, so the
+   clock paths, the tree, the mean arrivals and the hold padding between the stages stay as they are. The
+   bound of the eleven groups is about 5.0 mW, and at a word idle on 90% of its edges the gain is about
+   4.4 mW. The cost is eleven comparators of 224 to 234 bits (about 3,500 cells, which toggle only with
+   the rare changes) and a path from two registers through the comparator to each gate's enable, about
+   350 ps of the 909 ps at SS.
+2. In reserve, a gate on the stream table's entry stages (0.63 mW), whose 343 registers hold for a whole
+   burst on ungated leaves. A new gate splits their clock paths from the stages around them, and the hold
+   padding that this costs is counted against its gain.
+3. In reserve, downsizing after routing within the setup margin (bound 0.22 mW) and delay cells in place
+   of the port inputs' hold buffers (bound 0.53 mW).
+4. Not taken: macro clocks, which offer nothing, and a tree of fewer leaves, whose gain cannot be had at
+   the same mean arrival without a new tree.
+
+What stays is the slot, the pins, the constraints, each clock's mean register arrival within 10 ps of
+release 1.4's at SS, TT and FF (clk_core 456.6, 351.2 and 290.8 ps in the hand-off set), setup at SS of
+at least +20 ps, hold at FF of at least +10 ps, the 14 cycles from context read to write-back, and every
+check of the product on the revision's layout. The project's clock report gives the mean arrivals of both
+layouts from its own extraction (442.3, 336.9 and 276.6 ps for clk_core of release 1.4), and the two are
+compared there.
