@@ -110,11 +110,16 @@ check-spares:
 
 # Parasitics are extracted from the routed layout. CHECK_WIRES=placement
 # estimates them instead, for a placed layout.
+CLOCK_CHECK_ENV = env FLOW_HOME=$(FLOW_HOME) PLATFORM_BUILD=$(PLATFORM_BUILD) CHECK_DEF=$(CHECK_DEF) \
+                  CHECK_SDC=$(SDC_FUNC) CHECK_WORK=$(CHECKS_BUILD)/clock_tree CHECK_PARASITICS=$(CHECK_WIRES)
+CLOCK_CHECK_STA = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# The mean register arrivals follow at each corner, in a session of its own,
+# on the parasitics that the report extracted.
 check-clock-tree:
-	$(call run_check,clock-tree,2400,env FLOW_HOME=$(FLOW_HOME) PLATFORM_BUILD=$(PLATFORM_BUILD) \
-	    CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(SDC_FUNC) CHECK_WORK=$(CHECKS_BUILD)/clock_tree \
-	    CHECK_PARASITICS=$(CHECK_WIRES) \
-	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_tree_report.tcl)
+	$(call run_check,clock-tree,2400,sh -c "$(CLOCK_CHECK_ENV) $(CLOCK_CHECK_STA) scripts/clock_tree_report.tcl \
+	    $(if $(filter extract,$(CHECK_WIRES)),$(foreach corner,SS TT FF,\
+	    && $(CLOCK_CHECK_ENV) CHECK_CORNER=$(corner) $(CLOCK_CHECK_STA) scripts/clock_arrivals.tcl))")
 
 # Cell counts by origin, a report for the run records and no check
 .PHONY: cell-breakdown
