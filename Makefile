@@ -14,8 +14,9 @@ include eco/formal.mk
 include spare/spare.mk
 include metal/metal.mk
 include speed/speed.mk
+include lp/lp.mk
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal ci-speed signoff signoff-run scan-check \
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal ci-speed ci-lp signoff signoff-run scan-check \
         eco-checks \
         clean
 
@@ -27,12 +28,12 @@ include speed/speed.mk
 # constraints' limits and to the floorplan's own targets. The release 1.2 ECO
 # configuration runs its patched bench, and the release 1.3 spare and
 # release 1.4 metal-only configurations their lock and design. The release
-# 1.5 speed grade runs its lock and design, and its flow through global
-# placement with the floorplan check.
+# 1.5 speed grade and the release 1.6 low-power revision run their lock and
+# design, and their flows through global placement with the floorplan check.
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
-	$(MAKE) ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal ci-speed
+	$(MAKE) ci-equiv ci-early ci-floorplan ci-eco ci-spare ci-metal ci-speed ci-lp
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -58,6 +59,11 @@ ci-speed: speed-place
 	python3 scripts/check_floorplan.py --def $(SPEED_LAYOUT)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
 	    --chains $(SPEED_LAYOUT)/3_place_chains.txt
 
+ci-lp: lp-place
+	signoff run $(LP_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/ci-lp
+	python3 scripts/check_floorplan.py --def $(LP_LAYOUT)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
+	    --chains $(LP_LAYOUT)/3_place_chains.txt
+
 ci-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BLOCK_BUILD)/3_place.def --setup $(BLOCK_DIR)/setup.tcl flow/lib/platform.tcl \
 	    --chains $(BLOCK_BUILD)/3_place_chains.txt
@@ -78,12 +84,12 @@ ci-floorplan: place
 # since two of this block side by side fill the machine's memory and three
 # were stopped by the kernel (r19), and the checks run beside them.
 
-signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout speed-gds
+signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout speed-gds lp-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_LANES)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "make signoff passed: five configurations, the patch proof, the mask list, checks and scan shift"
+	@echo "make signoff passed: six configurations, the patch proof, the mask list, checks, scan shift and mean arrivals"
 
 # Two lanes, the sign-off runs and the project's checks, run side by side,
 # each step after the other within its lane, and every step's output goes to
@@ -106,6 +112,7 @@ signoff-lane-runs:
 	$(call signoff_step,signoff_saida_pdet_spare,signoff run $(SPARE_CONFIG))
 	$(call signoff_step,signoff_saida_pdet_metal,signoff run $(METAL_CONFIG))
 	$(call signoff_step,signoff_saida_pdet_speed,signoff run $(SPEED_CONFIG))
+	$(call signoff_step,signoff_saida_pdet_lp,signoff run $(LP_CONFIG))
 
 signoff-lane-checks:
 	$(call signoff_step,equiv-metal-patch,$(MAKE) --no-print-directory equiv-metal-patch)
@@ -118,6 +125,9 @@ signoff-lane-checks:
 	$(call signoff_step,metal-scan-check,$(MAKE) --no-print-directory metal-scan-check)
 	$(call signoff_step,speed-checks,$(MAKE) --no-print-directory speed-checks)
 	$(call signoff_step,speed-scan-check,$(MAKE) --no-print-directory speed-scan-check)
+	$(call signoff_step,lp-checks,$(MAKE) --no-print-directory lp-checks)
+	$(call signoff_step,lp-scan-check,$(MAKE) --no-print-directory lp-scan-check)
+	$(call signoff_step,lp-arrivals,$(MAKE) --no-print-directory lp-arrivals)
 	$(call signoff_step,def-checksums,$(MAKE) --no-print-directory def-checksums)
 
 # The project's own checks on the ECO layout and the patched RTL

@@ -143,9 +143,9 @@ speed-lef-faults:
 # ------------------------------------------------------------------------------
 # Final DEF checksums
 # ------------------------------------------------------------------------------
-# The product's four layouts must rebuild byte for byte whatever the speed
-# grade changes. Their checksums stand in runs/def_checksums.txt; the speed
-# grade's is written beside them.
+# The product's four layouts and the speed grade must rebuild byte for byte
+# whatever a later configuration changes. Their checksums stand in
+# runs/def_checksums.txt; a later layout's is written beside them.
 
 DEF_CHECKSUMS  ?= runs/def_checksums.txt
 FINAL_DEFS     := $(BLOCK_BUILD)/6_final.def $(ECO_LAYOUT)/6_final.def $(SPARE_LAYOUT)/6_final.def \
@@ -162,5 +162,5 @@ def-checksums:
 	    now=$$(md5sum < $$file 2>/dev/null | cut -c1-32); \
 	    if [ "$$now" != "$$sum" ]; then echo "FAIL $$file: $${now:-missing}, kept as $$sum"; status=1; fi; \
 	done < $(DEF_CHECKSUMS); \
-	if [ $$status -eq 0 ]; then echo "PASS the product's final DEFs are unchanged"; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS the released final DEFs are unchanged"; fi; \
 	exit $$status

@@ -1,0 +1,185 @@
+# ------------------------------------------------------------------------------
+# saida_pdet_lp.toml -- sign-off of the 1.1 GHz low-power revision
+# ------------------------------------------------------------------------------
+
+include = ["signoff/saida_pdet.limits.toml"]
+design  = "lp/design.json"
+
+[vars]
+build    = "build/lp/saida_pdet"
+platform = "build/platform"
+
+# The release 1.4 function with the revision's RTL patch where there is one,
+# synthesized at the product's 0.909 ns and laid out in the product's slot
+[files]
+synth = "$build/1_synth.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Product slot
+# ------------------------------------------------------------------------------
+# The revision is placed and routed anew, so cells, wires and the tree are its
+# own. The SoC takes it in the product's slot, so the outline and every pin's
+# name, layer, position and order are those of the release 1.4 layout.
+
+[frozen]
+start  = "build/metal/saida_pdet/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power revision replaces release 1.4 in the same slot of the SoC floorplan, so its outline and pins must match the product's"
+
+# ------------------------------------------------------------------------------
+# Low-power targets
+# ------------------------------------------------------------------------------
+# The product's limits hold, and the revision keeps most of the product's
+# setup margin at SS, its hold margin at FF and its full outline while it
+# draws less power on the product's workload.
+
+[[goal]]
+figure = "power_mw"
+max    = 92.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "die_area_um2"
+min    = 110780
+
+# ------------------------------------------------------------------------------
+# Reduced stack
+# ------------------------------------------------------------------------------
+# The technology LEF and the extraction rules without M8, M9, V7 and V8, built
+# from the kit into the build folder. Cells and decks are the kit's.
+
+[platform]
+lef = [
+    "$platform/asap7_tech_1x_201209_m7.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[corner]]
+name = "SS"
+rcx  = "$platform/rcx_patterns_m7.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "$platform/rcx_patterns_m7.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "$platform/rcx_patterns_m7.rules"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/saida_pdet_func.sdc"]
+
+# The typical corner serves power and clock slew, which the mode does not move.
+[[mode]]
+name    = "shift"
+sdc     = ["constraints/saida_pdet_shift.sdc"]
+corners = ["SS", "FF"]
+
+# Shift-mode budgets. The functional ports keep their own, and the scan ports
+# take 40% of the 10 ns shift period on their chain's clock.
+[[timing.port]]
+name     = ["ant*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name      = ["pkt_*", "rpt_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.800]
+output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# LEF and Liberty are the kit's. The kit's model of the 256x256 bank ORs each
+# write into the old word and that of the 64x256 macro is empty.
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops and the eight chains are added by the layout flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pkt_data[0]", "pkt_data[1]", "pkt_data[2]", "pkt_data[3]", "pkt_data[4]"]
+reason = "bits 4:0 of a packet are reserved in every opcode and ignored, so their port register is removed"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_link_n", "*u_core_reset_sync.*", "*u_link_reset_sync.*"]
+modes  = ["func"]
+reason = "each reset port is asserted at once and released through two flops of the clock that it clears, and the copies that clear the far side of the FIFOs take the released reset through two flops of the other clock"
+
+# With test_mode high the synchronizers are bypassed, and the tester holds both
+# resets released for the whole shift.
+[[crossing]]
+scheme = "static"
+from   = ["rst_core_n", "rst_link_n"]
+modes  = ["shift"]
+reason = "held released while the chains shift, with the synchronizers bypassed by test_mode"
+
+[[crossing]]
+scheme = "synchronizer"
+from   = ["*u_packet_fifo.*", "*u_report_fifo.*", "*u_packet_decoder.core_ready*"]
+to     = ["*u_sync_*"]
+reason = "Gray-coded pointers of the two asynchronous FIFOs and the core's ready level, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_packet_fifo.*", "*u_report_fifo.*"]
+reason = "a FIFO word is selected only after the synchronized write pointer has passed it, two reader clocks or more after it was written"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "low in functional operation and changed by the tester only while both clocks are stopped"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
