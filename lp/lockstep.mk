@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------------------
+# lockstep.mk -- release 1.4 and low-power RTL run in lockstep
+# ------------------------------------------------------------------------------
+# The reference is the release 1.4 RTL, the candidate the same with
+# lp/rtl.patch where that file exists. Both are renamed and placed side by side
+# in a wrapper named saida_pdet, which gives the bench the candidate's outputs
+# and compares every output of the two at each edge of its clock.
+
+LOCKSTEP_BUILD   := build/lp/lockstep
+LOCKSTEP_TESTS   := lp/lockstep
+LOCKSTEP_WRAPPER := $(LOCKSTEP_TESTS)/saida_pdet_lockstep.sv
+LOCKSTEP_RENAME  := python3 $(LOCKSTEP_TESTS)/rename_modules.py
+LOCKSTEP_RUNS    := python3 $(LOCKSTEP_TESTS)/lockstep_runs.py
+
+# The release 1.2 and 1.4 patches and the bench correction of release 1.5
+LOCKSTEP_REFERENCE_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch
+LOCKSTEP_CANDIDATE_PATCHES := $(LOCKSTEP_REFERENCE_PATCHES) $(wildcard lp/rtl.patch)
+
+.PHONY: lp-lockstep FORCE
+
+include tools/lockstep.mk
+
+# ------------------------------------------------------------------------------
+# Patched and renamed copies
+# ------------------------------------------------------------------------------
+# Each copy is made again only when the content of one of its inputs changed.
+
+LOCKSTEP_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tb/macros/* tb/cells/*)) $(LOCKSTEP_WRAPPER) \
+                   $(LOCKSTEP_TESTS)/rename_modules.py
+
+define lockstep_stamp
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Copy of rtl/ and tb/ in folder $(1) with the patches $(2), its modules
+# renamed with the suffix $(3)
+define lockstep_copy
+	rm -rf $(1)/rtl $(1)/tb $(1)/renamed
+	cp -r rtl tb $(1)/
+	for patch in $(2); do \
+	    patch -d $(1) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@find $(1) -name '*.rej' | grep . && exit 1 || true
+	$(LOCKSTEP_RENAME) --suffix $(3) --out $(1)/renamed --library $(1)/tb/cells/*.sv $(1)/tb/macros/*.sv \
+	    --top saida_pdet --wrapper $(LOCKSTEP_WRAPPER) $(1)/rtl/*.sv
+	@echo "$(2)" > $(1)/renamed.done
+endef
+
+$(LOCKSTEP_BUILD)/reference/sources.md5: FORCE
+	$(call lockstep_stamp,$(LOCKSTEP_INPUTS) $(LOCKSTEP_REFERENCE_PATCHES))
+
+$(LOCKSTEP_BUILD)/candidate/sources.md5: FORCE
+	$(call lockstep_stamp,$(LOCKSTEP_INPUTS) $(LOCKSTEP_CANDIDATE_PATCHES))
+
+$(LOCKSTEP_BUILD)/reference/renamed.done: $(LOCKSTEP_BUILD)/reference/sources.md5
+	$(call lockstep_copy,$(@D),$(LOCKSTEP_REFERENCE_PATCHES),_ref)
+
+$(LOCKSTEP_BUILD)/candidate/renamed.done: $(LOCKSTEP_BUILD)/candidate/sources.md5
+	$(call lockstep_copy,$(@D),$(LOCKSTEP_CANDIDATE_PATCHES),_lp)
+
+# ------------------------------------------------------------------------------
+# File lists
+# ------------------------------------------------------------------------------
+# Cell and macro models, both RTLs, the wrapper, then the locked bench of
+# release 1.4 or the random bench. $(1) is the candidate's folder.
+
+LOCKSTEP_REFERENCE := $(LOCKSTEP_BUILD)/reference
+
+define lockstep_lists
+	ls $(LOCKSTEP_REFERENCE)/tb/cells/*.sv $(LOCKSTEP_REFERENCE)/tb/macros/*.sv $(LOCKSTEP_REFERENCE)/renamed/*.sv \
+	    $(1)/renamed/*.sv $(LOCKSTEP_WRAPPER) > $(1)/design.f
+	cat $(1)/design.f > $(1)/locked.f
+	printf '$(LOCKSTEP_REFERENCE)/tb/%s\n' reference_model.sv stimulus_pkg.sv saida_pdet_tb.sv >> $(1)/locked.f
+	cat $(1)/design.f > $(1)/random.f
+	printf '%s\n' $(LOCKSTEP_REFERENCE)/tb/stimulus_pkg.sv $(LOCKSTEP_TESTS)/lockstep_random_tb.sv >> $(1)/random.f
+endef
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+# Every run of the locked bench (the speed grade's list, the release 1.4 bench
+# with its correction) at the product's clk_core period, and the random bench
+# with several seeds. A run passes with no difference, BENCH PASS, every test
+# of its list started at that period and the wrapper's summary printed.
+
+LOCKSTEP_DESIGN  := speed/design.json
+LOCKSTEP_PERIOD  := 0.909
+LOCKSTEP_SEEDS   := 1 2 3 4 5 6 7 8 9 10 11 12
+LOCKSTEP_TIMEOUT := 120
+LOCKSTEP_JOBS    := 4
+
+LOCKSTEP_RUN = $(LOCKSTEP_RUNS) --design $(LOCKSTEP_DESIGN) --period $(LOCKSTEP_PERIOD) \
+               --timeout $(LOCKSTEP_TIMEOUT) --jobs $(LOCKSTEP_JOBS) --work $(1)/runs \
+               --locked "$(call LOCKSTEP_SIMULATE,$(1)/locked.f,saida_pdet_tb)" \
+               --random "$(call LOCKSTEP_SIMULATE,$(1)/random.f,lockstep_random_tb)"
+
+lp-lockstep: $(LOCKSTEP_REFERENCE)/renamed.done $(LOCKSTEP_BUILD)/candidate/renamed.done
+	$(call lockstep_lists,$(LOCKSTEP_BUILD)/candidate)
+	@echo "candidate: $(if $(wildcard lp/rtl.patch),the release 1.4 RTL with lp/rtl.patch,the release 1.4 RTL itself, since lp/rtl.patch does not exist)"
+	@rm -rf $(LOCKSTEP_BUILD)/candidate/runs
+	$(call LOCKSTEP_RUN,$(LOCKSTEP_BUILD)/candidate) --seeds $(LOCKSTEP_SEEDS)
+
+FORCE:

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# lockstep_runs.py -- lockstep runs, their verdicts and a summary
+# ------------------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import shlex
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+SUMMARY = re.compile(r'lockstep: compared at (\d+) clk_core and (\d+) clk_link edges, (\d+) mismatches')
+DIFFERENCE = re.compile(r'lockstep: (\S+) differs at ([\d.]+) ns: reference (\S+), candidate (\S+)')
+STARTED = re.compile(r'^test (\w+) seed \d+ core period ([\d.]+) ns', re.M)
+
+
+class Run:
+    def __init__(self, name, command, tests, log):
+        self.name = name
+        self.command = command
+        self.tests = tests
+        self.log = log
+        self.seconds = 0.0
+        self.verdict = None
+        self.reason = ''
+
+
+def locked_runs(design, command, period, work):
+    runs = []
+    for number, plusargs in enumerate(json.loads(Path(design).read_text())['bench']['plusargs'], 1):
+        words = plusargs.split()
+        tests = next(word for word in words if word.startswith('+test=')).split('=', 1)[1].split(',')
+        name = 'locked ' + ' '.join(word.lstrip('+') for word in words)
+        runs.append(Run(name, command + words + [f'+period_ns={period}'], tests, work / f'locked_{number:02d}.log'))
+    return runs
+
+
+def random_runs(seeds, command, period, work):
+    return [Run(f'random seed={seed}', command + [f'+seed={seed}', f'+period_ns={period}'], ['random_lockstep'],
+                work / f'random_{seed:02d}.log') for seed in seeds]
+
+
+def simulate(run, timeout):
+    start = time.time()
+    with open(run.log, 'w') as log:
+        log.write(shlex.join(run.command) + '\n')
+        log.flush()
+        try:
+            done = subprocess.run(run.command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+            status = done.returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    run.seconds = time.time() - start
+    return status
+
+
+def judge(run, status, period, timeout):
+    """The reason why a run does not pass, or '' when it passes."""
+    text = run.log.read_text(errors='replace')
+    summary = SUMMARY.search(text)
+    difference = DIFFERENCE.search(text)
+    if status is None:
+        return f'no end after {timeout} s'
+    if difference:
+        return f'{difference[1]} differs at {difference[2]} ns: reference {difference[3]}, candidate {difference[4]}'
+    if not summary:
+        return 'no lockstep summary, so the lockstep wrapper was not the design or the run was cut short'
+    if int(summary[3]) > 0:
+        return f'{summary[3]} mismatches'
+    if int(summary[1]) == 0 or int(summary[2]) == 0:
+        return 'no clock edge compared'
+    started = dict(STARTED.findall(text))
+    for test in run.tests:
+        if test not in started:
+            return f'test {test} did not start'
+        if abs(float(started[test]) - period) > 0.0005:
+            return f'test {test} ran at {started[test]} ns'
+    if 'BENCH FAIL' in text or not re.search(r'^BENCH PASS$', text, re.M):
+        failure = re.search(r'^.*BENCH FAIL.*$', text, re.M)
+        return failure[0] if failure else 'no BENCH PASS'
+    if status != 0:
+        return f'exit status {status}'
+    return ''
+
+
+def judge_fault(run, status, port, timeout):
+    """A fault run passes when the lockstep fails and its first difference is at the given port."""
+    text = run.log.read_text(errors='replace')
+    difference = DIFFERENCE.search(text)
+    if status is None:
+        return f'no end after {timeout} s'
+    if not difference:
+        return 'the lockstep found no difference'
+    if difference[1] != port:
+        return f'the first difference is at {difference[1]}, not at {port}'
+    if status == 0:
+        return 'the run passed although the lockstep found a difference'
+    return ''
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--work', required=True, type=Path)
+    parser.add_argument('--design', required=True, help='design description whose bench lists the locked runs')
+    parser.add_argument('--locked', required=True, help='command of the locked bench, without plusargs')
+    parser.add_argument('--random', required=True, help='command of the random bench, without plusargs')
+    parser.add_argument('--seeds', nargs='*', type=int, default=[])
+    parser.add_argument('--period', required=True, type=float)
+    parser.add_argument('--timeout', type=int, default=120)
+    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--only', nargs='*', help='log names of the runs to make, such as locked_01')
+    parser.add_argument('--expect-port', help='the runs must fail, first at this port')
+    parser.add_argument('--title', default='lp-lockstep')
+    args = parser.parse_args()
+
+    args.work.mkdir(parents=True, exist_ok=True)
+    runs = locked_runs(args.design, shlex.split(args.locked), args.period, args.work)
+    runs += random_runs(args.seeds, shlex.split(args.random), args.period, args.work)
+    if args.only:
+        runs = [run for run in runs if run.log.stem in args.only]
+    if not runs:
+        sys.exit(f'{args.title}: no runs')
+
+    start = time.time()
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        statuses = list(pool.map(lambda run: simulate(run, args.timeout), runs))
+
+    failed = 0
+    for run, status in zip(runs, statuses):
+        if args.expect_port:
+            run.reason = judge_fault(run, status, args.expect_port, args.timeout)
+        else:
+            run.reason = judge(run, status, args.period, args.timeout)
+        if run.reason:
+            failed += 1
+            print(f'FAIL  {run.name} ({run.seconds:.0f} s): {run.reason}, see {run.log}')
+        elif args.expect_port:
+            difference = DIFFERENCE.search(run.log.read_text(errors='replace'))
+            print(f'PASS  {run.name} ({run.seconds:.0f} s): the lockstep fails at {difference[1]}, '
+                  f'{difference[2]} ns, as it must')
+        else:
+            print(f'PASS  {run.name} ({run.seconds:.0f} s)')
+
+    print(f'{args.title}: {len(runs)} runs, {len(runs) - failed} passed, {failed} failed, '
+          f'{time.time() - start:.0f} s on {args.jobs} jobs')
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == '__main__':
+    main()
