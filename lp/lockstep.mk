@@ -15,8 +15,9 @@ LOCKSTEP_RUNS    := python3 $(LOCKSTEP_TESTS)/lockstep_runs.py
 # The release 1.2 and 1.4 patches and the bench correction of release 1.5
 LOCKSTEP_REFERENCE_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch
 LOCKSTEP_CANDIDATE_PATCHES := $(LOCKSTEP_REFERENCE_PATCHES) $(wildcard lp/rtl.patch)
+LOCKSTEP_FAULT_PATCHES     := $(LOCKSTEP_CANDIDATE_PATCHES) tests/cases/lockstep_delay.patch
 
-.PHONY: lp-lockstep FORCE
+.PHONY: lp-lockstep lp-lockstep-fault FORCE
 
 include tools/lockstep.mk
 
@@ -54,11 +55,17 @@ $(LOCKSTEP_BUILD)/reference/sources.md5: FORCE
 $(LOCKSTEP_BUILD)/candidate/sources.md5: FORCE
 	$(call lockstep_stamp,$(LOCKSTEP_INPUTS) $(LOCKSTEP_CANDIDATE_PATCHES))
 
+$(LOCKSTEP_BUILD)/fault/sources.md5: FORCE
+	$(call lockstep_stamp,$(LOCKSTEP_INPUTS) $(LOCKSTEP_FAULT_PATCHES))
+
 $(LOCKSTEP_BUILD)/reference/renamed.done: $(LOCKSTEP_BUILD)/reference/sources.md5
 	$(call lockstep_copy,$(@D),$(LOCKSTEP_REFERENCE_PATCHES),_ref)
 
 $(LOCKSTEP_BUILD)/candidate/renamed.done: $(LOCKSTEP_BUILD)/candidate/sources.md5
 	$(call lockstep_copy,$(@D),$(LOCKSTEP_CANDIDATE_PATCHES),_lp)
+
+$(LOCKSTEP_BUILD)/fault/renamed.done: $(LOCKSTEP_BUILD)/fault/sources.md5
+	$(call lockstep_copy,$(@D),$(LOCKSTEP_FAULT_PATCHES),_lp)
 
 # ------------------------------------------------------------------------------
 # File lists
@@ -101,5 +108,42 @@ lp-lockstep: $(LOCKSTEP_REFERENCE)/renamed.done $(LOCKSTEP_BUILD)/candidate/rena
 	@echo "candidate: $(if $(wildcard lp/rtl.patch),the release 1.4 RTL with lp/rtl.patch,the release 1.4 RTL itself, since lp/rtl.patch does not exist)"
 	@rm -rf $(LOCKSTEP_BUILD)/candidate/runs
 	$(call LOCKSTEP_RUN,$(LOCKSTEP_BUILD)/candidate) --seeds $(LOCKSTEP_SEEDS)
+
+# ------------------------------------------------------------------------------
+# Fault cases
+# ------------------------------------------------------------------------------
+# The candidate with rpt_valid one clk_link cycle late must fail the first
+# locked run and the first random seed, each first at rpt_valid. The renaming
+# must fail when an RTL file is left out, so that its module keeps its name,
+# and when the wrapper's ports differ from the top's.
+
+LOCKSTEP_FAULT := $(LOCKSTEP_BUILD)/fault
+
+lp-lockstep-fault: $(LOCKSTEP_REFERENCE)/renamed.done $(LOCKSTEP_FAULT)/renamed.done
+	$(call lockstep_lists,$(LOCKSTEP_FAULT))
+	@rm -rf $(LOCKSTEP_FAULT)/runs
+	$(call LOCKSTEP_RUN,$(LOCKSTEP_FAULT)) --seeds 1 --only locked_01 random_01 --expect-port rpt_valid \
+	    --title lp-lockstep-fault
+
+	@rm -rf $(LOCKSTEP_FAULT)/unrenamed
+	@if $(LOCKSTEP_RENAME) --suffix _lp --out $(LOCKSTEP_FAULT)/unrenamed \
+	    --library $(LOCKSTEP_REFERENCE)/tb/cells/*.sv $(LOCKSTEP_REFERENCE)/tb/macros/*.sv --top saida_pdet \
+	    $$(ls $(LOCKSTEP_REFERENCE)/rtl/*.sv | grep -v /sync_2ff.sv) > $(LOCKSTEP_FAULT)/unrenamed.log 2>&1; then \
+	    echo "FAIL  renaming without sync_2ff.sv passed"; exit 1; \
+	fi
+	@grep -m 1 'unrenamed module sync_2ff ' $(LOCKSTEP_FAULT)/unrenamed.log || \
+	    { cat $(LOCKSTEP_FAULT)/unrenamed.log; echo "FAIL  renaming without sync_2ff.sv failed, but not on sync_2ff"; \
+	      exit 1; }
+	@echo "PASS  renaming without sync_2ff.sv fails on the unrenamed module, as it must"
+
+	@sed 's/\<rpt_ready\>/rpt_taken/' $(LOCKSTEP_WRAPPER) > $(LOCKSTEP_FAULT)/wrapper_port.sv
+	@if $(LOCKSTEP_RENAME) --suffix _lp --out $(LOCKSTEP_FAULT)/port \
+	    --library $(LOCKSTEP_REFERENCE)/tb/cells/*.sv $(LOCKSTEP_REFERENCE)/tb/macros/*.sv --top saida_pdet \
+	    --wrapper $(LOCKSTEP_FAULT)/wrapper_port.sv $(LOCKSTEP_REFERENCE)/rtl/*.sv > $(LOCKSTEP_FAULT)/port.log 2>&1; then \
+	    echo "FAIL  a wrapper port named rpt_taken passed"; exit 1; \
+	fi
+	@grep -m 1 'rpt_taken' $(LOCKSTEP_FAULT)/port.log || \
+	    { cat $(LOCKSTEP_FAULT)/port.log; echo "FAIL  a wrapper port named rpt_taken failed on another port"; exit 1; }
+	@echo "PASS  a wrapper port named rpt_taken fails the port comparison, as it must"
 
 FORCE:
