@@ -171,3 +171,5 @@ lp-lef-compare:
 
 # The revision's final DEF is listed beside the five that must not change
 FINAL_DEFS += $(LP_LAYOUT)/6_final.def
+include tools/lp_equiv.mk
+include lp/lockstep.mk
