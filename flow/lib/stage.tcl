@@ -259,6 +259,11 @@ proc register_latencies {clock corner} {
     return $latencies
 }
 
+proc mean_latency {clock corner} {
+    set latencies [dict values [register_latencies $clock $corner]]
+    return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
 # Registers at the data ports: loads of the inputs and drivers of the
 # outputs, apart from clocks, resets, scan and test controls
 proc port_registers {} {

@@ -24,15 +24,23 @@ set clock_buffers {
     BUFx8_ASAP7_75t_L  BUFx6f_ASAP7_75t_L  BUFx4_ASAP7_75t_L
 }
 set clock_max_skew 30
+setting clock_tree_options {}
 
 source $block_dir/clock_gates.tcl
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    {*}$clock_tree_options
 
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ------------------------------------------------------------------------------
 
 run_hook scan_reorder
+
+# A configuration in the product's slot may trim each clock's common path to
+# the product's mean arrival (clock_latency_targets)
+if {[info exists clock_latency_targets]} {
+    source $block_dir/clock_trim.tcl
+}
 
 # ------------------------------------------------------------------------------
 # Propagated clocks and port budgets
