@@ -125,6 +125,7 @@ signoff-lane-checks:
 	$(call signoff_step,metal-scan-check,$(MAKE) --no-print-directory metal-scan-check)
 	$(call signoff_step,speed-checks,$(MAKE) --no-print-directory speed-checks)
 	$(call signoff_step,speed-scan-check,$(MAKE) --no-print-directory speed-scan-check)
+	$(call signoff_step,lp-lockstep,$(MAKE) --no-print-directory lp-lockstep)
 	$(call signoff_step,lp-checks,$(MAKE) --no-print-directory lp-checks)
 	$(call signoff_step,lp-scan-check,$(MAKE) --no-print-directory lp-scan-check)
 	$(call signoff_step,lp-arrivals,$(MAKE) --no-print-directory lp-arrivals)
