@@ -17,7 +17,7 @@ LP_SDC     := constraints/saida_pdet_func.sdc
 LP_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch \
               $(wildcard lp/rtl.patch)
 
-.PHONY: lp-sources lp-synth lp-place lp-cts lp-route lp-gds lp-bench
+.PHONY: lp-sources lp-synth lp-place lp-cts lp-route lp-gds lp-bench lp-clock-means
 
 # ------------------------------------------------------------------------------
 # Patched copies
@@ -64,6 +64,13 @@ lp-route: $(LP_SOURCES)/applied
 
 lp-gds: $(LP_SOURCES)/applied
 	$(LP_FLOW) gds
+
+# Mean register arrivals at the tree on placement estimates, the clock trim's
+# targets when run on the release 1.4 base (the default) and its result when
+# run on the revision (BLOCK_BUILD=build/lp/saida_pdet)
+lp-clock-means: $(BLOCK_BUILD)/4_cts.odb
+	FLOW_BUILD=$(BLOCK_BUILD) FLOW_SDC=$(LP_SDC) MEANS_STAGE=4_cts $(PNR) -threads 4 -no_splash -exit lp/clock_means.tcl \
+	    | grep -E '^FIGURE'
 
 # The locked bench on the revision's RTL, as the sign-off command runs it
 lp-bench: $(LP_SOURCES)/applied
