@@ -843,8 +843,8 @@ The levers are taken in the following order, each measured on its own.
    padding that this costs is counted against its gain.
 3. In reserve, downsizing after routing within the setup margin (bound 0.22 mW) and delay cells in place
    of the port inputs' hold buffers (bound 0.53 mW).
-4. Not taken: macro clocks, which offer nothing, and a tree of fewer leaves, whose gain cannot be had at
-   the same mean arrival without a new tree.
+4. Not taken: macro clocks, which offer nothing. The tree's leaves are made fuller, but for the mean
+   arrivals below and not for their power, and their gain is measured with the rest.
 
 What stays is the slot, the pins, the constraints, each clock's mean register arrival within 10 ps of
 release 1.4's at SS, TT and FF (clk_core 456.6, 351.2 and 290.8 ps in the hand-off set), setup at SS of
@@ -852,3 +852,15 @@ at least +20 ps, hold at FF of at least +10 ps, the 14 cycles from context read 
 check of the product on the revision's layout. The project's clock report gives the mean arrivals of both
 layouts from its own extraction (442.3, 336.9 and 276.6 ps for clk_core of release 1.4), and the two are
 compared there.
+
+The revision's own tree came out with clk_core 38.5 ps sooner and clk_link 14.5 ps later at SS than
+release 1.4's (run r20), because the tree builder draws a different tree from a changed placement. The
+flow therefore trims each clock after the tree is built, on placement estimates, to release 1.4's means at
+the same stage (clk_core 491.9 and 313.1 ps, clk_link 356.6 and 231.3 ps at SS and FF). A clock that is
+early gets buffers between its port and the tree's root, each of the size that leaves the smallest worst
+gap at the two corners. These move every register of the clock by the same amount, so skew, hold and setup
+inside the block stay, and the port budgets, which count from the mean arrival, stay too. A clock that is
+late gets larger buffers on whole levels of its tree, one level at a time, where that helps. The leaves
+hold up to 64 registers within 100 um. The SRAM inputs are padded for hold to 22 ps in the flow, the
+10 ps goal and the 9.5 ps by which sign-off's extraction reads them lower, with 2.5 ps for the added
+wires (run r20).

@@ -8,7 +8,8 @@ sign-off command's extracted figures, a timing row those of ``signoff run --only
 routed layout, and a route row the flow's own. Overflow is the global router's count of gcell edges over
 the adjusted capacity, DRC the router's markers. Cells are standard cells without fill, and the area is
 theirs. A record of each run stands beside this file, r12b in the record of r12, r15e in that of r15, and the
-speed grade's attempts r19a and r19b in that of r19. Rows r19a to r19 are the speed grade at 0.833 ns.
+speed grade's attempts r19a and r19b in that of r19. Rows r19a to r19 are the speed grade at 0.833 ns, and
+rows r20a to r20d the attempts of the low-power revision, all in the record of r20.
 
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
 Run   Commit       Stage      WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC      Cells     Area (um2)
@@ -35,4 +36,8 @@ r18   f563bba      sign-off   +45.7       0         +13.1     3 edges   0       
 r19a  5fb42c5      sign-off   +6.7        0         +8.7      47 edges  0        58,048    10,013
 r19b  2f0afd2      sign-off   +32.2       0         +7.7      46 edges  0        58,398    10,031
 r19   415b458      sign-off   +25.9       0         +12.5     77 edges  0        58,437    10,048
+r20a  251c2c8      sign-off   +33.4       0         +10.9     76 edges  0        61,264    10,407
+r20b  trial        route      +21.3       0         +15.1     72 edges  0        61,737    not recorded
+r20c  814d0a7      route      +39.6       0         +15.1     62 edges  0        61,095    not recorded
+r20d  trial        route      +17.1       0         +15.1     100 edges 0        61,214    not recorded
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
