@@ -103,26 +103,26 @@ Each attempt ran the flow to GDS in a folder of its own. Mean arrivals are those
 report against release 1.4's (clk_core 442.3, 336.9 and 276.6 ps, clk_link 317.1, 243.3 and 201.5 ps at
 SS, TT and FF, ``make metal-checks``). The figures are listed in the following table.
 
-=================================== =============== =============== =============== ===============
-Figure                              1 (r20a)        2 (r20b)        3 (r20c)        4 (r20d)
-=================================== =============== =============== =============== ===============
-settings against the product        none            macro hold      as 2, trim,     as 2, trim,
-                                                    margin 22 ps    fuller leaves   wide tree wires
-setup WNS final, flow, SS           +26.1           +21.3           +39.6           +17.1
-hold WNS final, flow, FF            +14.8           +15.1           +15.1           +15.1
-setup, sign-off, SS func            +33.4           not run         see below       not run
-hold, sign-off, FF                  +10.9           not run         see below       not run
-power, sign-off (mW)                89.41           not run         88.79           not run
-routed cells                        61,264          61,737          61,095          61,214
-clock tree cells, clk_core / link   706 / 89        not counted     628 / 68        708 / 89
-clock gates, clk_core / link        303 / 5         not counted     303 / 5         303 / 5
-hold cells (profile)                2,590           not counted     2,897           not counted
-global-route overflow (edges)       76              72              62              100
-clk_core mean, SS / TT / FF         -38.5 / -24.1 / not measured    -8.3 / -4.5 /   -0.9 / +1.6 /
-                                    -15.7                           -1.9            +3.0
-clk_link mean, SS / TT / FF         +14.5 / +12.7 / not measured    +15.2 / +15.9 / +15.3 / +13.6 /
-                                    +11.4                           +15.5           +12.3
-=================================== =============== =============== =============== ===============
+========================== =============== ============ =============== =============== ===============
+Figure                     1 (r20a)        2 (r20b)     3 (r20c)        4 (r20d)        5 (r20e)
+========================== =============== ============ =============== =============== ===============
+settings against the       none            macro hold   as 2, trim,     as 2, trim,     as 3 without
+product                                    margin 22 ps fuller leaves   wide tree wires larger buffers
+setup WNS final, flow, SS  +26.1           +21.3        +39.6           +17.1           +31.7
+hold WNS final, flow, FF   +14.8           +15.1        +15.1           +15.1           +15.1
+setup, sign-off, SS func   +33.4           not run      +46.4           not run         not run
+hold, sign-off, FF         +10.9           not run      +13.8           not run         not run
+power, sign-off (mW)       89.41           not run      88.79           not run         not run
+routed cells               61,264          61,737       61,095          61,214          61,376
+tree cells, clk_core/link  706 / 89        not counted  628 / 68        708 / 89        not counted
+clock gates, clk_core/link 303 / 5         not counted  303 / 5         303 / 5         not counted
+hold cells (profile)       2,590           not counted  2,897           not counted     not counted
+overflow (edges)           76              72           62              100             54
+clk_core mean, SS/TT/FF    -38.5 / -24.1 / not measured -8.3 / -4.5 /   -0.9 / +1.6 /   -6.8 / -3.1 /
+                           -15.7                        -1.9            +3.0            -0.7
+clk_link mean, SS/TT/FF    +14.5 / +12.7 / not measured +15.2 / +15.9 / +15.3 / +13.6 / +19.8 / +19.4 /
+                           +11.4                        +15.5           +12.3           +18.3
+========================== =============== ============ =============== =============== ===============
 
 Attempt 1 is the product's flow with the patch alone. Sign-off passed every check but the record (no row
 yet in ``runs/signoff.csv``): power 89.41 mW, setup +33.4 ps at SS, hold +10.9 ps at FF on a register
@@ -148,6 +148,11 @@ Attempt 4 replaces the fuller leaves with the double-width rule on every level o
 trunk's wire resistance. clk_core lands within 3.0 ps, but clk_link stays 12.3 to 15.3 ps late, setup in
 the flow falls to +17.1 ps and overflow rises to 100 edges.
 
+Attempt 5 repeats attempt 3 with the trim's larger buffers on clk_link's levels left out, to see what
+they did once extracted. clk_core lands within 6.8 ps, and clk_link comes out 18.3 to 19.8 ps late, so the
+larger buffers had taken about 4 ps off its extracted mean where the estimates had promised 9 ps. Setup in
+the flow is +31.7 ps and overflow 54 edges.
+
 Three earlier runs of the trim are not counted: the buffer insertion command appends a number to the name
 that it is given, so trial buffers that were to be taken out again stayed at the port, and clk_core came
 out up to 24 ps late. The trim now reads each buffer's name back from the port's net.
@@ -156,13 +161,65 @@ clk_link's registers sit in the link band at the north of the center column, 300
 the west edge. In attempt 1 its tree reaches them through four trunk levels where release 1.4's needs
 three, and in attempt 3 the extracted arrival at the last trunk buffer on the way to ``u_link_rx.data_port[37]``
 is 16.6 ps later than release 1.4's while the local tree makes back 10 ps. A buffer level cannot be taken out without making the remaining wires slower, and
-larger buffers or wider wires did not move the extracted mean. A trunk placed along release 1.4's route
-for clk_link alone is the next attempt.
+larger buffers or wider wires moved the extracted mean by 4 ps at most. In attempt 3 the trunk buffers
+stand within 8 um of release 1.4's, and the nets between them carry 15 to 20% more capacitance, so the
+trunk's routes are longer or more crowded than release 1.4's; the trunk's routes were not compared. A
+trunk routed along release 1.4's path for clk_link alone is the next attempt.
 
-5. Not checked
+5. Attempt 3 at sign-off
+========================
+
+Attempt 3 is the layout that ``make lp-gds`` builds from the committed settings (814d0a7), and a second
+build gave the same final DEF (md5 9d05e413). ``signoff run signoff/saida_pdet_lp.toml`` on it passed 29
+checks and failed only the record, which has no row yet in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    figures: ... power_mw=88.794 period_ns=0.909 setup_slack_ns=0.046385 hold_slack_ns=0.01381 ...
+    SIGNOFF FAIL saida_pdet_lp (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The worst slacks by mode and corner are listed in the following table in ps.
+
+====== ====== ========= =========
+Mode   Corner Setup     Hold
+====== ====== ========= =========
+func   SS     +46.4     +36.6
+func   TT     +213.0    +23.7
+func   FF     +269.6    +13.8
+shift  SS     +5,278.0  +36.6
+shift  FF     +5,617.5  +13.8
+====== ====== ========= =========
+
+The worst setup path is the combiner's multiply (``weight_s3[109]`` to ``product_i_s4[124]``), and the
+worst hold at FF a register path of the updater (``candidate_s9[132]`` to ``candidate_s10[132]``), so the
+SRAM inputs no longer bind. The static drop is 0.32% on VDD and 0.29% on VSS (estimate), the port registers
+lie within 12.0 ps of the mean arrival, the clock slew is at most 37.0 ps, and the mutant score is 96.7%,
+as the product's. The power by role before and after is listed in the following table in mW, from the
+profile of each layout's power run.
+
+================================== ============ ============ ============
+Role                               Release 1.4  Attempt 1    Attempt 3
+================================== ============ ============ ============
+register clock pins                11.54        8.29         8.27
+macros, Liberty power only         8.92         8.92         8.92
+clock tree buffers and their nets  8.46         6.81         6.04
+combinational logic                7.10         7.04         7.15
+register data                      5.01         5.18         5.14
+clock gates                        1.49         1.00         0.99
+hold padding, all kinds            0.58         0.50         0.63
+bank write, address and read buses 0.71         0.68         0.66
+total with 51.0 mW of macros       94.81        89.41        88.79
+================================== ============ ============ ============
+
+The data-following enables took 3.3 mW off the register clock pins and, with the leaves below the gates
+that now stay shut, 1.7 mW off the trees and 0.5 mW off the gates. The comparators add about 3,500 cells
+but no measurable power, since their inputs change only with the rare changes of the words. The fuller
+leaves of attempt 3 take another 0.8 mW off the trees. The macro hold margin adds 0.13 mW of padding.
+
+6. Not checked
 ==============
 
 The clean ``make signoff`` of the six configurations, the revision's hand-off set and its hand-off check,
-and the LEF comparison with release 1.4 were not run. Attempt 3's full sign-off and its per-group power
-before and after are in section 6 when they finish. The trim of a late clock by larger buffers is measured
-on placement estimates, which did not follow the extracted clk_link mean in attempt 3.
+and the LEF comparison with release 1.4 were not run, and no row of ``runs/signoff.csv`` was written for
+the revision. The trim of a late clock by larger buffers is judged on placement estimates, which did not
+follow the extracted clk_link mean. The routes of clk_link's trunk were not compared with release 1.4's.
