@@ -162,9 +162,11 @@ the west edge. In attempt 1 its tree reaches them through four trunk levels wher
 three, and in attempt 3 the extracted arrival at the last trunk buffer on the way to ``u_link_rx.data_port[37]``
 is 16.6 ps later than release 1.4's while the local tree makes back 10 ps. A buffer level cannot be taken out without making the remaining wires slower, and
 larger buffers or wider wires moved the extracted mean by 4 ps at most. In attempt 3 the trunk buffers
-stand within 8 um of release 1.4's, and the nets between them carry 15 to 20% more capacitance, so the
-trunk's routes are longer or more crowded than release 1.4's; the trunk's routes were not compared. A
-trunk routed along release 1.4's path for clk_link alone is the next attempt.
+stand within 8 um of release 1.4's, but the routes between them are 411 um against 381 um: the net from
+the port runs on M5 where release 1.4's runs on M6 and M7, and the net into the last trunk buffer climbs to
+M7 for 52 um against 25 um (from the final DEFs). Those routes and the larger buffers' input loads are
+the differences found on the trunk. A trunk routed along release 1.4's path for clk_link alone is the next
+attempt.
 
 5. Attempt 3 at sign-off
 ========================
@@ -194,7 +196,11 @@ The worst setup path is the combiner's multiply (``weight_s3[109]`` to ``product
 worst hold at FF a register path of the updater (``candidate_s9[132]`` to ``candidate_s10[132]``), so the
 SRAM inputs no longer bind. The static drop is 0.32% on VDD and 0.29% on VSS (estimate), the port registers
 lie within 12.0 ps of the mean arrival, the clock slew is at most 37.0 ps, and the mutant score is 96.7%,
-as the product's. The power by role before and after is listed in the following table in mW, from the
+as the product's. ``make lp-checks`` gave CHECKS PASS (SLVT 11.05%, straps on 11.68% of the M6 and
+15.09% of the M7 tracks, no shape on M8, M9, V7 or V8 among 848,644, read to write-back exactly 14
+cycles, no unknown output after reset), ``make lp-scan-check`` shifted all eight chains with the new
+enables in place, and ``make lp-arrivals`` failed on clk_link (+15.2, +15.9 and +15.5 ps at SS, TT and
+FF; clk_core -8.3, -4.5 and -1.9 ps). The power by role before and after is listed in the following table in mW, from the
 profile of each layout's power run.
 
 ================================== ============ ============ ============
@@ -216,10 +222,17 @@ that now stay shut, 1.7 mW off the trees and 0.5 mW off the gates. The comparato
 but no measurable power, since their inputs change only with the rare changes of the words. The fuller
 leaves of attempt 3 take another 0.8 mW off the trees. The macro hold margin adds 0.13 mW of padding.
 
+The macro bound above counts only clock edges without a read or a write. An RTL run of the workload with
+a dump of every register (not committed) counted 23,038 of the 23,552 write-backs that write the word
+they read, about 0.96 bank edges a cycle, which the macro clocks' own Liberty power puts at about 3 mW.
+Skipping them keeps every macro's content, but it changes the bank write strobes that the read to
+write-back check counts, and it was not taken, since the revision meets its power goal without it.
+
 6. Not checked
 ==============
 
 The clean ``make signoff`` of the six configurations, the revision's hand-off set and its hand-off check,
 and the LEF comparison with release 1.4 were not run, and no row of ``runs/signoff.csv`` was written for
 the revision. The trim of a late clock by larger buffers is judged on placement estimates, which did not
-follow the extracted clk_link mean. The routes of clk_link's trunk were not compared with release 1.4's.
+follow the extracted clk_link mean. The share of the 16.6 ps on clk_link's trunk that each longer route
+takes was not measured net by net.
