@@ -123,10 +123,12 @@ $(BLOCK_BUILD)/3_place.odb: $(FLOW_STAMPS)/place.md5
 # stage always reads 5_eco.
 
 STAGE_INPUTS := $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(FLOW_LIB) $(PLATFORM_FILES) tools/tools.mk
-CTS_INPUTS   := $(BLOCK_BUILD)/3_place.odb $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/clock_gates.tcl $(wildcard $(BLOCK_DIR)/scan_reorder.tcl) \
+CTS_INPUTS   := $(BLOCK_BUILD)/3_place.odb $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/clock_gates.tcl $(BLOCK_DIR)/clock_trim.tcl \
+                $(wildcard $(BLOCK_DIR)/scan_reorder.tcl) \
                 $(STAGE_INPUTS)
 ROUTE_INPUTS := $(BLOCK_BUILD)/4_cts.odb $(BLOCK_DIR)/route.tcl $(STAGE_INPUTS)
-ECO_INPUTS   := $(BLOCK_BUILD)/5_route.odb $(BLOCK_BUILD)/5_route.spef $(BLOCK_DIR)/eco.tcl $(STAGE_INPUTS)
+ECO_INPUTS   := $(BLOCK_BUILD)/5_route.odb $(BLOCK_BUILD)/5_route.spef $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/clock_trim_routed.tcl \
+                $(STAGE_INPUTS)
 FINAL_INPUTS := $(BLOCK_BUILD)/5_eco.odb $(BLOCK_DIR)/final.tcl $(STAGE_INPUTS)
 
 $(FLOW_STAMPS)/cts.md5: $(BLOCK_BUILD)/3_place.odb FORCE

@@ -30,3 +30,12 @@ set clock_latency_targets {
     clk_core {SS 491.9 FF 313.1}
     clk_link {SS 356.6 FF 231.3}
 }
+
+# The placement estimates put clk_link 8 ps early after the trim above, but
+# its extracted mean came out 15 ps late, because the trunk's routes and
+# larger buffers are slower on the routed wires than the estimates read them
+# (run r20). The ECO stage sizes each clock's trunk again on the routed and
+# extracted wires, to release 1.4's means from the project's clock report.
+set clock_routed_targets {
+    clk_link {SS 317.1 FF 201.5}
+}

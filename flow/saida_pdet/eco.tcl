@@ -48,7 +48,8 @@ proc open_violations {} {
 }
 
 set violations [open_violations]
-if {[llength $violations] == 0} {
+set routed_trim [info exists clock_routed_targets]
+if {[llength $violations] == 0 && !$routed_trim} {
     puts "eco: nothing to repair, the routed design passes unchanged"
     save_stage 5_eco
     report_closure 5_eco [dict create eco_cells 0 eco_nets 0]
@@ -90,6 +91,9 @@ set nets_before  [net_pins]
 # router left them.
 
 global_route -start_incremental
+if {$routed_trim} {
+    source [file join [file dirname [info script]] clock_trim_routed.tcl]
+}
 repair_design_with_test_controls
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
