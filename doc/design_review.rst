@@ -428,8 +428,10 @@ of a burst are equal from bin to bin, so valid-based                word would c
 enables cannot stop them                                            compares a stage's input with its    check (run r20)
                                                                     word keeps every output as it was
 the revision's own tree reached clk_core 38.5 ps sooner   layout    each clock is trimmed after the      make lp-arrivals on each
-and clk_link 14.5 ps later at SS than release 1.4's, so             tree to release 1.4's means on       attempt (run r20);
-P4's limit fails on a tree drawn from the changed                   placement estimates, by buffers at   clk_link stays 12 to 16 ps
-placement although no gate was added                                the port or larger buffers on a      late after three attempts
-                                                                    level; the leaves are made fuller    (pending)
+and clk_link 14.5 ps later at SS than release 1.4's, so             tree to release 1.4's means on       attempt (run r20); clk_link
+P4's limit fails on a tree drawn from the changed                   placement estimates, by buffers at   was 12 to 20 ps late in five
+placement although no gate was added                                the port or larger buffers on a      attempts and +0.5 to +4.1 ps
+                                                                    level; the leaves are made fuller;   with the trunk sized on the
+                                                                    the ECO stage sizes clk_link's trunk routed wires (attempt 6)
+                                                                    again on the extracted wires
 ========================================================= ========= ==================================== ==========================

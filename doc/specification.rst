@@ -861,6 +861,14 @@ early gets buffers between its port and the tree's root, each of the size that l
 gap at the two corners. These move every register of the clock by the same amount, so skew, hold and setup
 inside the block stay, and the port budgets, which count from the mean arrival, stay too. A clock that is
 late gets larger buffers on whole levels of its tree, one level at a time, where that helps. The leaves
-hold up to 64 registers within 100 um. The SRAM inputs are padded for hold to 22 ps in the flow, the
+hold up to 64 registers within 100 um.
+
+Placement estimates do not follow the routed trunk of clk_link, whose larger buffers are slower on the
+routed wires than the estimates read them (run r20). The ECO stage therefore sizes each trunk buffer of
+clk_link again on the routed and extracted wires, from the port down, to the mean of release 1.4's clock
+report (317.1 ps at SS and 201.5 ps at FF). A trunk buffer is one behind which at least a quarter of the
+clock's registers hang, so every register moves by about as much. Each takes the size from the tree's own
+list (BUFx8, BUFx12, BUFx16f, BUFx24) that leaves the smallest worst gap at the two corners, and the trim
+stops within 2 ps. The SRAM inputs are padded for hold to 22 ps in the flow, the
 10 ps goal and the 9.5 ps by which sign-off's extraction reads them lower, with 2.5 ps for the added
 wires (run r20).
