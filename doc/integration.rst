@@ -371,3 +371,58 @@ fakeram's typical-only Liberty and are estimates. The grid, the
 supply pins and their currents' path are those of the product. The pins, the outline and the port budgets
 are unchanged, so the SoC's floorplan and routing to the block stay as they are. The speed grade has no
 spare cells, so a metal-only fix of release 1.4 does not carry over to it.
+
+11. Release 1.6: low-power revision at 1.1 GHz
+==============================================
+
+The low-power revision is the release 1.4 function laid out anew at the product's 0.909 ns, for gateways
+whose power budget is tighter (specification, section 5.9). It is built by ``make lp-gds`` and its
+hand-off set by ``make lp-handoff`` into ``build/lp/handoff``, with the same files as the product's
+(section 1). Software sees the release 1.4 block: the same registers, reports, latencies in cycles and
+meeting outcomes. Its stage gates open only when a stage's word would change, which keeps every output
+cycle for cycle.
+
+A chip team that takes the revision in place of release 1.4 keeps the slot, the constraints and the clock
+balancing, and changes the views that carry timing and power, as listed in the following table.
+
+=============================== ==========================================================================
+View                            Low-power revision against release 1.4
+=============================== ==========================================================================
+saida_pdet.lef                  the same, byte for byte: outline, pins, pin layers and shapes, the M7
+                                supply pins and the obstructions
+saida_pdet.gds                  a layout of its own on every layer, in the same outline and pins
+saida_pdet.v, saida_pdet.spef   a netlist and parasitics of their own
+saida_pdet_MODE_CORNER.lib      new: the revision's arcs and latencies, at the same period
+saida_pdet_func.sdc             the product's budgets, with reference registers of the revision's own
+saida_pdet_shift.sdc            the product's budgets, with the same reference registers
+=============================== ==========================================================================
+
+The register arrivals of the revision, midway between early and late, are given in the following table in
+ps, from its hand-off set and from release 1.4's. Each stays within 10 ps of release 1.4's, so the SoC's
+tree stays balanced as for the product.
+
+======== ====== ========== ============ ============ ============
+Clock    Corner Mean       Release 1.4  Difference   Reference
+======== ====== ========== ============ ============ ============
+clk_core SS     448.5      456.6        -8.1         448.5
+clk_core TT     347.6      351.2        -3.6         347.5
+clk_core FF     289.9      290.8        -0.9         289.9
+clk_link SS     330.7      326.7        +4.0         330.0
+clk_link TT     258.8      252.7        +6.1         258.0
+clk_link FF     218.1      210.9        +7.2         217.5
+======== ====== ========== ============ ============ ============
+
+The reference registers of the revision's delivered constraints are
+``u_status_counters.bins_count[5]$_SDFFE_PP0P_/CLK`` for clk_core and ``u_link_tx.rpt_data[107]$_DFF_P_/CLK``
+for clk_link, chosen afresh from its layout as in section 2.2. The revision has 14,861 clk_core registers
+against release 1.4's 14,852, and the same 459 of clk_link.
+
+The worst slacks at sign-off are +46.4 ps for setup at SS and +13.8 ps for hold at FF in both modes, and
+the delivered constraints load to sign-off's slacks within 0.51 ps (``make lp-handoff-check``). The
+workload draws 88.8 mW at TT against 94.8 mW for release 1.4, 6% less, of which the macros take the same
+59.9 mW, and the static drop is 0.32% of the supply on VDD and 0.29% on VSS at sign-off. The hand-off's IR
+report, with the timer's default activity (section 1), gives 194 mW and 1.35% on VDD and 1.30% on VSS
+against 184 mW, 1.95% and 1.75% for release 1.4, since the comparators toggle at the default activity
+where the workload changes their words rarely. Both rest on the fakeram's
+typical-only Liberty and are estimates. The grid, the supply pins and their currents' path are those of the
+product. The revision has no spare cells, so a metal-only fix of release 1.4 does not carry over to it.

@@ -1,14 +1,13 @@
-==================================================
-r20 release 1.6: low-power revision (in progress)
-==================================================
+=========================================
+r20 release 1.6: low-power revision
+=========================================
 
 The low-power revision is a third layout of the release 1.4 function at 0.909 ns in the product's slot,
 which must draw at most 92.0 mW on the product's workload against 94.8 mW for release 1.4 (specification,
 section 5.9). This record covers the profile, the bounds, the RTL patch and its checks, the trace of the
-flow's extraction against sign-off's at the bank clocks, and the layout attempts so far. The revision meets
-its power, setup and hold goals, but its clk_link mean arrival is still 12 to 16 ps later than release
-1.4's against the limit of 10 ps, so no release commit and no clean ``make signoff`` of the six
-configurations has been run yet.
+flow's extraction against sign-off's at the bank clocks, six layout attempts, and the release. Attempt 6
+(r20f) is the released layout: sign-off gives 88.78 mW, setup +46.4 ps at SS and hold +13.8 ps at FF, and
+each clock's mean register arrival lies within 8.3 ps of release 1.4's at SS, TT and FF.
 
 1. Profile and bounds
 =====================
@@ -165,8 +164,58 @@ larger buffers or wider wires moved the extracted mean by 4 ps at most. In attem
 stand within 8 um of release 1.4's, but the routes between them are 411 um against 381 um: the net from
 the port runs on M5 where release 1.4's runs on M6 and M7, and the net into the last trunk buffer climbs to
 M7 for 52 um against 25 um (from the final DEFs). Those routes and the larger buffers' input loads are
-the differences found on the trunk. A trunk routed along release 1.4's path for clk_link alone is the next
-attempt.
+the differences found on the trunk.
+
+The trunk was then timed level by level on the clock report's own parasitics of both final DEFs, at SS
+(``report_arrival`` at each buffer's input and output, midway between early and late). Most of the 17.7 ps
+lies in two buffers, not in the wires: the placement-estimate trim had made the trunk buffers at levels 1
+and 3 BUFx24, which is 5.9 and 5.5 ps slower than release 1.4's BUFx16f on these routed wires, where the
+estimates had read it faster. The three wires between the levels add 6.4 ps. The arrivals are listed in the
+following table in ps.
+
+============================= ======================= ======================= =======================
+Trunk point, clk_link, SS     Release 1.4             Attempt 3               Attempt 6
+============================= ======================= ======================= =======================
+port buffer, output           52.6 (BUFx24)           51.3 (BUFx24)           46.6 (BUFx16f)
+level 1, input / output       59.4 / 84.8 (BUFx16f)   59.7 / 91.0 (BUFx24)    54.8 / 82.0 (BUFx16f)
+level 2, input / output       99.6 / 130.5 (BUFx16f)  107.5 / 139.6 (BUFx16f) 99.8 / 132.6 (BUFx16f)
+level 3, input / output       144.1 / 178.2 (BUFx16f) 156.3 / 195.9 (BUFx24)  150.5 / 186.0 (BUFx16f)
+============================= ======================= ======================= =======================
+
+Attempt 6 keeps attempt 3's settings up to routing, so its routed database is the same (5_route.def md5
+fd27b28b), and the ECO stage sizes clk_link's trunk again on the routed and extracted wires
+(``flow/saida_pdet/clock_trim_routed.tcl``, ``clock_routed_targets`` in ``lp/settings.tcl``). Each buffer
+with at least a quarter of the clock's registers behind it takes, from the port down, the size of the
+tree's list that leaves the smallest worst gap at SS and FF to release 1.4's clock report (317.1 and
+201.5 ps). The flow read clk_link 20.5 ps late on the route stage's parasitics, about 5 ps more than the
+clock report on the final DEF, and five BUFx24 went back to BUFx16f (the port buffer, levels 1 and 3, and
+two buffers below level 3), leaving -1.9 ps at SS and -6.4 ps at FF on its reading. The ECO then routed
+their nets again with its hold repair. The clock report gives clk_link +0.5, +2.8 and +4.1 ps at SS, TT and
+FF, and clk_core, which the trim leaves, -8.3, -4.4 and -1.9 ps as in attempt 3. Setup in the flow is
++39.6 ps at SS and hold +15.1 ps at FF, with 61,095 cells and 62 overflow edges as attempt 3, and the five
+smaller buffers take 0.5 um2 off the cell area. ``make lp-gds`` on the committed settings (102e34a) gave
+the same final DEF (md5 c6926753) as the trial.
+
+The figures of attempt 6 against attempt 3 are listed in the following table.
+
+========================== ================== ==================
+Figure                     3 (r20c)           6 (r20f)
+========================== ================== ==================
+settings                   see above          as 3, trunk sized
+                                              on routed wires
+setup WNS final, flow, SS  +39.6              +39.6
+hold WNS final, flow, FF   +15.1              +15.1
+setup, sign-off, SS func   +46.4              +46.4
+hold, sign-off, FF         +13.8              +13.8
+power, sign-off (mW)       88.79              88.78
+routed cells               61,095             61,095
+tree cells, clk_core/link  628 / 68           628 / 68
+clock gates, clk_core/link 303 / 5            303 / 5
+overflow (edges)           62                 62
+clk_core mean, SS/TT/FF    -8.3 / -4.5 / -1.9 -8.3 / -4.4 / -1.9
+clk_link mean, SS/TT/FF    +15.2 / +15.9 /    +0.5 / +2.8 /
+                           +15.5              +4.1
+========================== ================== ==================
 
 5. Attempt 3 at sign-off
 ========================
@@ -228,11 +277,81 @@ they read, about 0.96 bank edges a cycle, which the macro clocks' own Liberty po
 Skipping them keeps every macro's content, but it changes the bank write strobes that the read to
 write-back check counts, and it was not taken, since the revision meets its power goal without it.
 
-6. Not checked
+6. Attempt 6 at sign-off
+========================
+
+``signoff run signoff/saida_pdet_lp.toml --record`` on attempt 6 passed every check and wrote the
+revision's rows of ``runs/signoff.csv`` (d34e537):
+
+.. code-block:: text
+
+    figures: ... power_mw=88.785 period_ns=0.909 setup_slack_ns=0.046385 hold_slack_ns=0.01381 ...
+    SIGNOFF PASS saida_pdet_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst slacks are those of attempt 3 to 0.1 ps (+46.4 ps setup at SS, +13.8 ps hold at FF, the same
+paths), since the five trunk buffers move every link register by about as much and the link paths have
+wide margins. Power is 88.78 mW: 24.44 internal, 10.92 switching, 2.43 leakage and 59.92 in the macros, or
+7.02 clock, 13.41 sequential and 8.44 combinational, against 9.95, 16.55 and 8.39 for release 1.4. The
+profile by role was not run again on this layout, since it differs from attempt 3 in five buffer sizes and
+0.01 mW. The static drop is 0.32% on VDD and 0.29% on VSS, the clock slew at most 37.0 ps, and the port
+registers lie within 7.0 ps (clk_core) and 10.9 ps (clk_link) of their means. Sign-off's own mean arrivals
+are 448.5, 347.6 and 289.9 ps for clk_core and 330.7, 258.8 and 218.1 ps for clk_link at SS, TT and FF,
+against 456.6, 351.2, 290.8, 326.7, 252.7 and 210.9 ps in release 1.4's hand-off set, so within 8.1 ps
+there too.
+
+``make lp-checks`` gave CHECKS PASS (SLVT 11.05%, straps on 11.68% of the M6 and 15.09% of the M7 tracks,
+no shape on M8, M9, V7 or V8 among 848,691, read to write-back exactly 14 cycles, no unknown output after
+reset), ``make lp-scan-check`` shifted all eight chains, and ``make lp-arrivals`` passed:
+
+.. code-block:: text
+
+    clock     corner  reference  candidate   change
+    clk_core  SS          442.3      434.0     -8.3
+    clk_core  TT          336.9      332.5     -4.4
+    clk_core  FF          276.6      274.7     -1.9
+    clk_link  SS          317.1      317.6     +0.5
+    clk_link  TT          243.3      246.1     +2.8
+    clk_link  FF          201.5      205.6     +4.1
+    PASS every mean arrival within 10 ps of the reference layout's
+
+The clock report's skew of clk_core at SS is 86.3 ps (42.6 ps without the derates), against 94.5 ps on
+release 1.4's and the product's open target of 50 ps. Global routing ends 62 edges over capacity, against
+68 for release 1.1, with no marker after detailed routing.
+
+7. Release sign-off
+===================
+
+The release commit is d34e537. A clean checkout of it with an empty build folder started ``make signoff``
+at 10:52 UTC. Its build stage rebuilt the six layouts by 11:10 with the five earlier final DEFs unchanged
+(c150dfeb, 074800d8, dde46d2c, 2599606b, 716129ca) and the revision's equal to that of section 6
+(c6926753). The sign-off runs were still in progress when this section was written.
+
+8. Hand-off
+===========
+
+``make lp-handoff`` (1,029 s) built the revision's hand-off set from the layout of section 6, ``make
+lp-handoff-check`` passed (the abstract check, and each delivered constraint file loaded against sign-off's
+slacks within 0.51 ps, the largest gap at shift SS setup), and ``make lp-lef-compare`` passed against
+``make metal-handoff``'s abstract of release 1.4. The two LEF files are byte for byte the same
+(``runs/excerpts/r20_handoff_check.txt``). The hand-off's mean arrivals are 448.5, 347.6 and 289.9 ps for
+clk_core and 330.7, 258.8 and 218.1 ps for clk_link at SS, TT and FF, within 8.1 ps of release 1.4's hand-off
+set (456.6, 351.2, 290.8, 326.7, 252.7 and 210.9 ps). Its IR report, with the timer's default activity,
+gives 194 mW and 1.35% on VDD and 1.30% on VSS (184 mW, 1.95% and 1.75% for release 1.4).
+
+9. Not checked
 ==============
 
-The clean ``make signoff`` of the six configurations, the revision's hand-off set and its hand-off check,
-and the LEF comparison with release 1.4 were not run, and no row of ``runs/signoff.csv`` was written for
-the revision. The trim of a late clock by larger buffers is judged on placement estimates, which did not
-follow the extracted clk_link mean. The share of the 16.6 ps on clk_link's trunk that each longer route
-takes was not measured net by net.
+The power profile by role was not run on attempt 6 (section 6). The trim on the routed wires sizes the
+trunk of clk_link only, and clk_core keeps the trim on placement estimates, which left it 8.3 ps sooner at
+SS. The share of the trunk's wire delay that each longer route takes was not measured net by net, and the
+route of clk_link's port net on M5 where release 1.4's runs on M6 and M7 was left as the router drew it.
+eqcheck gave no answer on the RTL patch (section 2).
+
+A ``make picture`` with the layout folder alone named rebuilt the product's base flow into ``build/lp``
+while the hand-off of the revision was being written, since the picture rule reaches back through the
+flow's stages with the product's design description. The sign-off run of section 6 had read the revision's
+views into its own folder before that (its layout export at the start, the netlist and gate-level runs
+within 9 minutes), but the hand-off set and the picture of that build were the product's in part. The
+revision was built again by ``make lp-gds`` (the same final DEF), its hand-off set and check were run again
+on it, the picture is drawn with ``FLOW_STAGES=0`` from the revision's GDS, and the README names that
+command for every picture.

@@ -9,7 +9,7 @@ routed layout, and a route row the flow's own. Overflow is the global router's c
 the adjusted capacity, DRC the router's markers. Cells are standard cells without fill, and the area is
 theirs. A record of each run stands beside this file, r12b in the record of r12, r15e in that of r15, and the
 speed grade's attempts r19a and r19b in that of r19. Rows r19a to r19 are the speed grade at 0.833 ns, and
-rows r20a to r20e the attempts of the low-power revision, all in the record of r20.
+rows r20a to r20f the attempts of the low-power revision and r20 its release, all in the record of r20.
 
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
 Run   Commit       Stage      WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC      Cells     Area (um2)
@@ -41,4 +41,5 @@ r20b  trial        route      +21.3       0         +15.1     72 edges  0       
 r20c  814d0a7      route      +39.6       0         +15.1     62 edges  0        61,095    not recorded
 r20d  trial        route      +17.1       0         +15.1     100 edges 0        61,214    not recorded
 r20e  trial        route      +31.7       0         +15.1     54 edges  0        61,376    not recorded
+r20f  102e34a      sign-off   +46.4       0         +13.8     62 edges  0        61,095    10,360
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
