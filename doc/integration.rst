@@ -422,7 +422,7 @@ the delivered constraints load to sign-off's slacks within 0.51 ps (``make lp-ha
 workload draws 88.8 mW at TT against 94.8 mW for release 1.4, 6% less, of which the macros take the same
 59.9 mW, and the static drop is 0.32% of the supply on VDD and 0.29% on VSS at sign-off. The hand-off's IR
 report, with the timer's default activity (section 1), gives 194 mW and 1.35% on VDD and 1.30% on VSS
-against 184 mW, 1.95% and 1.75% for release 1.4, since the comparators toggle at the default activity
-where the workload changes their words rarely. Both rest on the fakeram's
-typical-only Liberty and are estimates. The grid, the supply pins and their currents' path are those of the
-product. The revision has no spare cells, so a metal-only fix of release 1.4 does not carry over to it.
+against 184 mW, 1.95% and 1.75% for release 1.4. Most of the difference is combinational logic (71.8 mW
+against 64.8 mW), which takes in the comparators at the default activity, while the workload changes their
+words rarely. Both rest on the fakeram's typical-only Liberty and are estimates. The grid, the supply pins
+and their currents' path are those of the product. The revision has no spare cells, so a metal-only fix of release 1.4 does not carry over to it.

@@ -7,7 +7,8 @@ which must draw at most 92.0 mW on the product's workload against 94.8 mW for re
 section 5.9). This record covers the profile, the bounds, the RTL patch and its checks, the trace of the
 flow's extraction against sign-off's at the bank clocks, six layout attempts, and the release. Attempt 6
 (r20f) is the released layout: sign-off gives 88.78 mW, setup +46.4 ps at SS and hold +13.8 ps at FF, and
-each clock's mean register arrival lies within 8.3 ps of release 1.4's at SS, TT and FF.
+each clock's mean register arrival lies within 8.3 ps of release 1.4's at SS, TT and FF. The release
+commit is d34e537, on which a clean ``make signoff`` of the six configurations passed (section 7).
 
 1. Profile and bounds
 =====================
@@ -189,7 +190,7 @@ with at least a quarter of the clock's registers behind it takes, from the port 
 tree's list that leaves the smallest worst gap at SS and FF to release 1.4's clock report (317.1 and
 201.5 ps). The flow read clk_link 20.5 ps late on the route stage's parasitics, about 5 ps more than the
 clock report on the final DEF, and five BUFx24 went back to BUFx16f (the port buffer, levels 1 and 3, and
-two buffers below level 3), leaving -1.9 ps at SS and -6.4 ps at FF on its reading. The ECO then routed
+two buffers below level 3), leaving it 1.9 ps late at SS and 6.4 ps late at FF on its reading. The ECO then routed
 their nets again with its hold repair. The clock report gives clk_link +0.5, +2.8 and +4.1 ps at SS, TT and
 FF, and clk_core, which the trim leaves, -8.3, -4.4 and -1.9 ps as in attempt 3. Setup in the flow is
 +39.6 ps at SS and hold +15.1 ps at FF, with 61,095 cells and 62 overflow edges as attempt 3, and the five
@@ -321,10 +322,35 @@ release 1.4's and the product's open target of 50 ps. Global routing ends 62 edg
 7. Release sign-off
 ===================
 
-The release commit is d34e537. A clean checkout of it with an empty build folder started ``make signoff``
-at 10:52 UTC. Its build stage rebuilt the six layouts by 11:10 with the five earlier final DEFs unchanged
-(c150dfeb, 074800d8, dde46d2c, 2599606b, 716129ca) and the revision's equal to that of section 6
-(c6926753). The sign-off runs were still in progress when this section was written.
+The release commit is d34e537. From a clean checkout of it with an empty build folder, ``make signoff``
+rebuilt the six layouts and passed in 3 h 13 min (10:52 to 14:05 UTC): SIGNOFF PASS for ``saida_pdet``
+(29 passed), ``saida_pdet_eco``, ``saida_pdet_spare``, ``saida_pdet_metal``, ``saida_pdet_speed`` and
+``saida_pdet_lp`` (30 passed each, the record compared), the proof of the release 1.4 patch, the mask
+change list, CHECKS PASS and a passing scan shift on the ECO, spare, fixed, speed and low-power layouts,
+the lockstep run of the revision's RTL (24 of 24), the mean arrival comparison (within 8.3 ps), and the
+final DEFs c150dfeb, 074800d8, dde46d2c, 2599606b and 716129ca unchanged. The revision's final DEF
+(c6926753) is the one of section 6, and its sign-off figures are equal to those recorded there
+(``runs/excerpts/r20_make_signoff.txt``):
+
+.. code-block:: text
+
+    figures: ... power_mw=88.785 period_ns=0.909 setup_slack_ns=0.046385 hold_slack_ns=0.01381 ...
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS saida_pdet_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff passed: six configurations, the patch proof, the mask list, checks, scan shift and mean arrivals
+
+The revision's power by group against release 1.4 is listed in the following table in mW, from sign-off's
+power check on the workload at TT.
+
+================================ ============= =============
+Group                            Release 1.4   Release 1.6
+================================ ============= =============
+clock                            9.95          7.02
+sequential                       16.55         13.41
+combinational                    8.39          8.44
+macros (51.0 of it added)        59.92         59.92
+total                            94.81         88.78
+================================ ============= =============
 
 8. Hand-off
 ===========

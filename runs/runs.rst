@@ -42,4 +42,5 @@ r20c  814d0a7      route      +39.6       0         +15.1     62 edges  0       
 r20d  trial        route      +17.1       0         +15.1     100 edges 0        61,214    not recorded
 r20e  trial        route      +31.7       0         +15.1     54 edges  0        61,376    not recorded
 r20f  102e34a      sign-off   +46.4       0         +13.8     62 edges  0        61,095    10,360
+r20   d34e537      sign-off   +46.4       0         +13.8     62 edges  0        61,095    10,360
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
