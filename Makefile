@@ -89,7 +89,7 @@ signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout s
 	@rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_LANES)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "make signoff passed: six configurations, the patch proof, the mask list, checks, scan shift and mean arrivals"
+	@echo "make signoff passed: six configurations, the patch proof, the mask list, checks, scan shift, mean arrivals and trained power"
 
 # Two lanes, the sign-off runs and the project's checks, run side by side,
 # each step after the other within its lane, and every step's output goes to
@@ -129,6 +129,7 @@ signoff-lane-checks:
 	$(call signoff_step,lp-checks,$(MAKE) --no-print-directory lp-checks)
 	$(call signoff_step,lp-scan-check,$(MAKE) --no-print-directory lp-scan-check)
 	$(call signoff_step,lp-arrivals,$(MAKE) --no-print-directory lp-arrivals)
+	$(call signoff_step,power-trained,$(MAKE) --no-print-directory power-trained)
 	$(call signoff_step,def-checksums,$(MAKE) --no-print-directory def-checksums)
 
 # The project's own checks on the ECO layout and the patched RTL

@@ -8,14 +8,15 @@
 LP_BUILD   := build/lp
 LP_SOURCES := $(LP_BUILD)/src
 LP_LAYOUT  := $(LP_BUILD)/saida_pdet
+LP_FINAL   := $(LP_LAYOUT)
 LP_DESIGN  := lp/design.json
 LP_CONFIG  := signoff/saida_pdet_lp.toml
 LP_SDC     := constraints/saida_pdet_func.sdc
 
-# The release 1.2 and 1.4 patches, the bench correction of release 1.5, and
-# the revision's own RTL patch where there is one
+# The release 1.2 and 1.4 patches, the bench correction of release 1.5, the
+# bench's power scenarios and the revision's own RTL patch
 LP_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch \
-              $(wildcard lp/rtl.patch)
+              $(wildcard lp/tb.patch lp/rtl.patch)
 
 .PHONY: lp-sources lp-synth lp-place lp-cts lp-route lp-gds lp-bench lp-clock-means
 
@@ -180,3 +181,4 @@ lp-lef-compare:
 FINAL_DEFS += $(LP_LAYOUT)/6_final.def
 include tools/lp_equiv.mk
 include lp/lockstep.mk
+include lp/scenarios.mk

@@ -8,7 +8,6 @@
 METAL13_BUILD   := $(METAL_BUILD)/release13
 METAL13_SOURCES := $(METAL13_BUILD)/src
 METAL13_DESIGN  := $(METAL13_BUILD)/design.json
-METAL13_CONFIG  := $(METAL13_BUILD)/saida_pdet_metal.toml
 METAL13_OUT     := $(SIGNOFF_OUT)/metal-bench-release13
 METAL13_PATCHES := eco/rtl.patch eco/tb.patch metal/tb.patch
 METAL13_FAULT   := fail run/test=[^:]*intervals[^:]*: BENCH FAIL at [0-9.]+ ns: report status
@@ -32,19 +31,13 @@ $(METAL13_SOURCES)/applied: $(METAL13_SOURCES)/sources.md5
 	@echo "$(METAL13_PATCHES)" > $@
 
 # ------------------------------------------------------------------------------
-# Design description and configuration
+# Design description
 # ------------------------------------------------------------------------------
-# The configuration names its design outside [vars], so -D cannot replace it,
-# and a copy with that one line changed is written here.
+# The configuration takes its design from [vars], and -D gives it this copy.
 
 $(METAL13_DESIGN): $(METAL_DESIGN) $(METAL13_SOURCES)/applied
 	sed 's#build/metal/src/#$(METAL13_SOURCES)/#g' $< > $@
 	grep -q '$(METAL13_SOURCES)/rtl/status_counters.sv' $@
-
-$(METAL13_CONFIG): $(METAL_CONFIG)
-	@mkdir -p $(@D)
-	sed 's#^design *= *"$(METAL_DESIGN)"#design  = "$(METAL13_DESIGN)"#' $< > $@
-	grep -q '^design  = "$(METAL13_DESIGN)"' $@
 
 # ------------------------------------------------------------------------------
 # Expected failure
@@ -52,8 +45,8 @@ $(METAL13_CONFIG): $(METAL_CONFIG)
 # Passes only when the bench fails and a status report of the intervals trial
 # is the cause.
 
-metal-bench-release13: $(METAL13_DESIGN) $(METAL13_CONFIG) $(PLATFORM_FILES)
-	@if signoff run $(METAL13_CONFIG) --only design,bench --out $(METAL13_OUT) \
+metal-bench-release13: $(METAL13_DESIGN) $(PLATFORM_FILES)
+	@if signoff run $(METAL_CONFIG) -D design=$(METAL13_DESIGN) --only design,bench --out $(METAL13_OUT) \
 	    > $(METAL13_BUILD)/signoff.out 2>&1; then \
 	    echo "the release 1.4 bench passed the release 1.3 RTL"; exit 1; \
 	fi

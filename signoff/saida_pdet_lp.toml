@@ -2,12 +2,13 @@
 # saida_pdet_lp.toml -- sign-off of the 1.1 GHz low-power revision
 # ------------------------------------------------------------------------------
 
-include = ["signoff/saida_pdet.limits.toml"]
+include = ["signoff/saida_pdet.limits.toml", "$power_scenario"]
 design  = "lp/design.json"
 
 [vars]
-build    = "build/lp/saida_pdet"
-platform = "build/platform"
+power_scenario = "signoff/scenarios/workload.toml"
+build          = "build/lp/saida_pdet"
+platform       = "build/platform"
 
 # The release 1.4 function with the revision's RTL patch where there is one,
 # synthesized at the product's 0.909 ns and laid out in the product's slot
@@ -181,5 +182,5 @@ reason = "low in functional operation and changed by the tester only while both 
 # Power
 # ------------------------------------------------------------------------------
 
-[power]
-workload = "test=workload"
+# The scenario comes from the file named by power_scenario, the workload's by
+# default; make power-scenarios runs the others (signoff/scenarios/).

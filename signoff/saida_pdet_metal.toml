@@ -2,12 +2,14 @@
 # saida_pdet_metal.toml -- sign-off of the release 1.4 metal-only fix
 # ------------------------------------------------------------------------------
 
-include = ["signoff/saida_pdet.limits.toml"]
-design  = "metal/design.json"
+include = ["signoff/saida_pdet.limits.toml", "$power_scenario"]
+design  = "$design"
 
 [vars]
-build    = "build/metal/saida_pdet"
-platform = "build/platform"
+design         = "metal/design.json"
+power_scenario = "signoff/scenarios/workload.toml"
+build          = "build/metal/saida_pdet"
+platform       = "build/platform"
 
 # The release 1.4 RTL and testbench, its resynthesized netlist, and the fixed
 # layout
@@ -196,5 +198,5 @@ reason = "low in functional operation and changed by the tester only while both 
 # Power
 # ------------------------------------------------------------------------------
 
-[power]
-workload = "test=workload"
+# The scenario comes from the file named by power_scenario, the workload's by
+# default; make power-scenarios runs the others (signoff/scenarios/).

@@ -2,12 +2,14 @@
 # saida_pdet_speed.toml -- sign-off of the 1.2 GHz speed grade
 # ------------------------------------------------------------------------------
 
-include = ["signoff/saida_pdet_speed.limits.toml"]
-design  = "speed/design.json"
+include = ["signoff/saida_pdet_speed.limits.toml", "$power_scenario"]
+design  = "$design"
 
 [vars]
-build    = "build/speed/saida_pdet"
-platform = "build/platform"
+design         = "speed/design.json"
+power_scenario = "signoff/scenarios/workload.toml"
+build          = "build/speed/saida_pdet"
+platform       = "build/platform"
 
 # The release 1.4 RTL and testbench, synthesized at 0.833 ns and laid out in
 # the product's slot
@@ -167,5 +169,5 @@ reason = "low in functional operation and changed by the tester only while both 
 # Power
 # ------------------------------------------------------------------------------
 
-[power]
-workload = "test=workload"
+# The scenario comes from the file named by power_scenario, the workload's by
+# default; make power-scenarios runs the others (signoff/scenarios/).

@@ -2,6 +2,7 @@
 # ------------------------------------------------------------------------------
 # signoff_config.py -- modes, corners and power plan from sign-off's TOML
 # ------------------------------------------------------------------------------
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -18,13 +19,22 @@ def merge(merged, config):
     return merged
 
 
+def expand(text, variables):
+    """A path with entries of [vars] put in for $name."""
+    def value(match):
+        if match.group(1) not in variables:
+            sys.exit(f"{text}: ${match.group(1)} is not in [vars]")
+        return variables[match.group(1)]
+    return re.sub(r"\$(\w+)", value, text)
+
+
 def load(path):
     """The configuration with its included files, lists added up."""
     config = tomllib.loads(Path(path).read_text())
     included = config.get("include", [])
     merged = {}
     for name in [included] if isinstance(included, str) else included:
-        merged = merge(merged, load(name))
+        merged = merge(merged, load(expand(name, config.get("vars", {}))))
     return merge(merged, config)
 
 
