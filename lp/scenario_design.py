@@ -3,8 +3,8 @@
 # scenario_design.py -- a layout's design description with the scenario bench
 # ------------------------------------------------------------------------------
 # Writes a copy of a design description whose bench and model are the
-# revision's bench, which adds the idle and trained tests. Everything else,
-# the RTL and the runs included, is the layout's own.
+# revision's bench, which adds the idle and trained tests. Everything else is
+# the layout's own, the runs too unless others are given.
 
 import argparse
 import json
@@ -17,6 +17,7 @@ def main():
     parser.add_argument('--design', required=True, type=Path)
     parser.add_argument('--bench', required=True, type=Path, help='folder of the scenario bench files')
     parser.add_argument('--out', required=True, type=Path)
+    parser.add_argument('--runs', nargs='+', help='plusargs of each run, in place of the design\'s own')
     args = parser.parse_args()
 
     design = json.loads(args.design.read_text())
@@ -33,6 +34,8 @@ def main():
         return 1
     design['bench']['files'] = files
     design['model'] = str(model)
+    if args.runs:
+        design['bench']['plusargs'] = args.runs
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     text = json.dumps(design, indent=2) + '\n'

@@ -111,3 +111,60 @@ power-trained: $(SCENARIO_BUILD)/release14.json
 power-trained-faults:
 	bash tests/cases/power_compare_faults.sh $(SCENARIO_OUT)/release14_trained/report.json \
 	    $(METAL_LAYOUT)/6_final.def $(SCENARIO_OUT)/revision_trained/report.json $(LP_FINAL)/6_final.def
+
+# ------------------------------------------------------------------------------
+# Trained profile and the lever's bound
+# ------------------------------------------------------------------------------
+# The trained runs of release 1.4 and of a revision layout, their instances by
+# role and unit, and the bound of clearing stale estimates from the revision's
+# profile (architecture rule: the eleven stage groups' whole clock power,
+# scaled by the share of bins whose word and the word before both lack a
+# valid estimate, less the comparators and the zero select). The share comes
+# from the trained test's own figure in the revision's run.
+
+SCENARIO_PROFILE := $(SCENARIO_BUILD)/profile
+PROFILE_LAYOUT   ?= revision
+
+.PHONY: power-scenario-profile stale-bound
+
+power-scenario-profile:
+	$(call power_profile,$(SCENARIO_OUT)/release14_trained,$(METAL_LAYOUT)/6_final.v,$(SCENARIO_PROFILE)/release14_trained)
+	$(call power_profile,$(SCENARIO_OUT)/$(PROFILE_LAYOUT)_trained,$(scenario_final_$(PROFILE_LAYOUT))/6_final.v,$(SCENARIO_PROFILE)/$(PROFILE_LAYOUT)_trained)
+
+stale-bound:
+	@share=$$(grep -h -o 'FIGURE invalid_pair_share [0-9.]*' $$(grep -l -r --include='*.log' 'FIGURE invalid_pair_share' \
+	    $(SCENARIO_OUT)/$(PROFILE_LAYOUT)_trained) | head -n 1 | awk '{print $$3 / 100}'); \
+	test -n "$$share" || { echo "FAIL no invalid_pair_share figure in the $(PROFILE_LAYOUT) trained run"; exit 1; }; \
+	python3 lp/stale_bound.py --summary $(SCENARIO_PROFILE)/$(PROFILE_LAYOUT)_trained/summary.json \
+	    --power $(SCENARIO_OUT)/$(PROFILE_LAYOUT)_trained/power/instances.tsv \
+	    --netlist $(scenario_final_$(PROFILE_LAYOUT))/6_final.v --lef $(PROFILE_LEFS) $(PROFILE_MACROS) \
+	    --pair-share $$share --target-mw $(LP_TRAINED_BELOW_MW) \
+	    --reference-mw $$(python3 -c "import json; print(json.load(open('$(SCENARIO_OUT)/release14_trained/report.json'))['figures']['power_mw'])") \
+	    --revision-mw $$(python3 -c "import json; print(json.load(open('$(SCENARIO_OUT)/$(PROFILE_LAYOUT)_trained/report.json'))['figures']['power_mw'])") \
+	    --out $(SCENARIO_PROFILE)/$(PROFILE_LAYOUT)_trained/stale_bound.json
+
+# ------------------------------------------------------------------------------
+# Trained test on a training phase cut short
+# ------------------------------------------------------------------------------
+# With one training round most contexts never confirm, and the trained test
+# must fail on its stale share. The locked bench runs are replaced by that one
+# run in a copy of the revision's design description.
+
+TRAINED_SHORT_DESIGN := $(SCENARIO_BUILD)/trained_short.json
+TRAINED_SHORT_OUT    := $(SIGNOFF_OUT)/trained-short
+TRAINED_SHORT_FAULT  := BENCH FAIL at [0-9.]+ ns: stale share [0-9.]+% below 90.0%
+
+.PHONY: power-trained-short
+
+$(TRAINED_SHORT_DESIGN): $(LP_DESIGN) $(LP_SOURCES)/applied lp/scenario_design.py
+	python3 lp/scenario_design.py --design $(LP_DESIGN) --bench $(LP_SOURCES)/tb --out $@ \
+	    --runs "+test=trained +train_rounds=1"
+
+power-trained-short: $(TRAINED_SHORT_DESIGN)
+	@if signoff run $(LP_CONFIG) -D design=$(TRAINED_SHORT_DESIGN) --only design,bench --out $(TRAINED_SHORT_OUT) \
+	    > $(TRAINED_SHORT_OUT).log 2>&1; then \
+	    echo "FAIL  the trained test passed with one training round"; exit 1; \
+	fi
+	@grep -E -m 1 -- '$(TRAINED_SHORT_FAULT)' $(TRAINED_SHORT_OUT).log || \
+	    { tail -n 20 $(TRAINED_SHORT_OUT).log; echo "FAIL  the trained test failed, but not on its stale share"; exit 1; }
+	@echo "PASS  the trained test fails with one training round, on its stale share"

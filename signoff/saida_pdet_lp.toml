@@ -3,9 +3,10 @@
 # ------------------------------------------------------------------------------
 
 include = ["signoff/saida_pdet.limits.toml", "$power_scenario"]
-design  = "lp/design.json"
+design  = "$design"
 
 [vars]
+design         = "lp/design.json"
 power_scenario = "signoff/scenarios/workload.toml"
 build          = "build/lp/saida_pdet"
 platform       = "build/platform"
