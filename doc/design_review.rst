@@ -435,3 +435,52 @@ placement although no gate was added                                the port or 
                                                                     the ECO stage sizes clk_link's trunk routed wires (attempt 6)
                                                                     again on the extracted wires
 ========================================================= ========= ==================================== ==========================
+
+13. Release 1.7: the low-power revision in the field
+----------------------------------------------------
+
+The plan for release 1.7 (specification, section 5.10) was reviewed against the requirements, the plan,
+the specification, the release 1.6 run record, its RTL patch and the locked bench, with no flow run. The
+lever was worked through against every use of a context's estimates (weight, metric, threshold
+factor, load, update, reports, clears, a cut burst and the collision after it, resets and scan shift), and
+no output changes. Two serious faults were found in the power accounting, and both are fixed in the plan.
+The profile of the trained scenario (run r21) then added two findings of its own. All are listed in the
+following table with the lesser points, each with the run or test that covers it.
+
+========================================================= ========= ==================================== ==========================
+Case                                                      Severity  Fix                                  Covered by
+========================================================= ========= ==================================== ==========================
+F1: on the trained scenario bins t and t+1 carry the      serious   the bound is the whole clock power   the bounds of the trained
+stale estimates of two unrelated channels, so a stage               of the eleven stage groups, scaled   profile (run r21, make
+gate opens on almost every bin while about half of the              by the share of bins whose word and  power-scenarios)
+224 estimate bits keep their value; a bound from idle               the word before both lack a valid
+register edges reads about 2.5 of the groups' 5.0 mW,               estimate, less the comparators and
+falls below 2.8 mW with the comparators switching, and              the zero select, and compared with
+would drop a lever worth about 4 mW; the bound was also             2.8 mW less release 1.6's margin
+taken against release 1.6 while the target is against               below release 1.4 on that scenario
+release 1.4
+F2: sign-off adds 3 mW per bank and 1.5 mW per table      serious   the idle figure given to the SoC is  the idle row of the power
+(51.0 mW) to every macro whatever its activity, so an               sign-off's power less the 51.0 mW    table by scenario (README
+idle figure would carry about 51 mW that the stopped                of adders, and both figures are      and integration notes,
+macro clocks do not draw                                            stated                               run r21)
+a sign-off bench cannot reach inside the design, so the   minor     the invariant is asserted on every   make lp-lockstep, and
+invariant (a context read with estimate-valid 0 holds               bank read of the revision's RTL in   make lp-lockstep-fault on
+zero estimates and a zero energy shift) is not seen by              the lockstep wrapper                 the release 1.6 patch
+the locked bench
+the revision's design description already holds the      minor     idle and trained are selected        make power-scenarios
+twelve runs that sign-off accepts                                   through the power check's own
+                                                                    settings, not as new runs
+with T_acq = 64, a 64-bin entry's floor grows on every    minor     the training phase keeps fewer than  the trained test's own
+upchirp once 16 or more of its bins carry tones                     16 tones per entry per upchirp       checks
+(F' - F = [(4k - 64)F + (64 - k)N] / 128 for k tones
+over a noise metric N)
+on the trained scenario release 1.6 draws 105.57 mW       profile   the lever of the plan, measured on   the trained power of the
+against 105.20 mW for release 1.4, so none of its                   the revision's layout against        revision against release
+6.0 mW saving holds in the field; the bank write and                release 1.4's trained figure         1.4's (make power-trained,
+read buses take 7.96 mW of the 16.8 mW that the                                                          run r21)
+trained scenario adds
+the plan's bound (2.30 mW) falls short of the 3.17 mW     profile   the miss is recorded; the lever is   ``signoff/pending``
+needed, limited by the comparators (1.69 mW), because               taken, since the same zero words     (lp_trained_bound) and
+the rule leaves out the buses and register data that                stop the buses                       make power-trained
+follow the words                                                                                         (run r21)
+========================================================= ========= ==================================== ==========================

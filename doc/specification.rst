@@ -160,7 +160,8 @@ abs(S.q) > abs(S.i), S.q < 0           3     (-x.q, x.i)
 After a load or an update the energy shift becomes ``eshift = floor(log2(E))`` with
 ``E = sum over antennas of rnd14(h.i)^2 + rnd14(h.q)^2`` of the new estimates, or 0 if ``E`` is 0.
 When ``n'`` is 0 the estimate-valid bit is cleared, so every packet starts in acquisition. Estimates and
-the energy shift are then kept but not used. A bin of a disabled entry is combined and its metric serves
+the energy shift are then kept but not used. The low-power revision of release 1.7 writes them as zero
+instead, whenever the estimate-valid bit that it writes is 0 (section 5.10); no output changes. A bin of a disabled entry is combined and its metric serves
 as a neighbour, but it is never a hit, and neither its context nor the entry's floor changes.
 
 1.7 Alignment and issue
@@ -872,3 +873,90 @@ list (BUFx8, BUFx12, BUFx16f, BUFx24) that leaves the smallest worst gap at the 
 stops within 2 ps. The SRAM inputs are padded for hold to 22 ps in the flow, the
 10 ps goal and the 9.5 ps by which sign-off's extraction reads them lower, with 2.5 ps for the added
 wires (run r20).
+
+5.10 Low-power revision in the field (release 1.7)
+--------------------------------------------------
+
+Release 1.6 saves its power on the product's workload mainly through the data-following stage gates of
+section 5.9, which stay shut while a stage's word equals the word it holds. On the workload most contexts
+have never confirmed a peak and are zero, so the words passing a stage are equal on about 98% of bins. In
+the field a context keeps the estimates and the energy shift of its last packet after the estimate-valid
+bit clears (section 1.6), so after some uptime the words differ from bin to bin and the gates open on
+every bin. Release 1.7 measures the field, removes that dependence and gives the revision the spare cells
+of section 5.6.
+
+Power is measured on three scenarios, each a test of the bench whose window sign-off's power check takes
+from the figures that the test prints. They are listed in the following table.
+
+========== ==================================================================================================
+Scenario   What runs in the window
+========== ==================================================================================================
+idle       the clear sweep done, the workload's five streams defined, both clocks running, no lane valid,
+           ``pkt_valid`` low and ``rpt_ready`` high
+workload   the product's sustained workload, as in every sign-off (the whole run)
+trained    the workload's streams and bursts after a training phase that leaves at least 90% of the
+           contexts read in the window with non-zero estimates and estimate-valid 0 in the reference model
+========== ==================================================================================================
+
+The trained test confirms a peak with a channel of its own at every context of the five streams, one bin
+in five of each 64-bin entry per training round (at most 13 tones per entry and upchirp, since 16 or more
+raise the entry's floor on every upchirp), and then lets every count fall to 0. Its window holds 22,000
+clk_core cycles of the workload's bursts, with no clear from the link. The share of reads whose word holds
+non-zero estimates with estimate-valid 0 is counted from the model's context word at each read, so it is
+the same whichever RTL runs. It is 98.9%, and 97.7% of reads follow a read with estimate-valid 0 too. The
+test fails below 90% (one training round gives 20.4%, ``make power-trained-short``). The idle window holds
+11,000 cycles.
+
+The power of the three layouts before any change of release 1.7 (run r21, power-only sign-off runs, each
+with its own output folder) is listed in the following table in mW. Sign-off adds 3 mW for each bank and
+1.5 mW for each table (51.0 mW) to the macros whatever their activity, and at idle every macro clock is
+stopped, so the SoC's idle figure is sign-off's less those 51.0 mW.
+
+=================================== ============= ============= ============= =============
+Layout                              Idle          Idle, SoC     Workload      Trained
+=================================== ============= ============= ============= =============
+release 1.4                         62.46         11.46         94.81         105.20
+speed grade (0.833 ns)              63.55         12.55         98.81         110.50
+release 1.6                         61.87         10.87         88.78         105.57
+=================================== ============= ============= ============= =============
+
+On the trained scenario release 1.6 draws 0.37 mW more than release 1.4, so none of its 6.0 mW saving on
+the workload holds in the field. Its profile by role (``lp/power_profile.py`` on the trained run) shows
+where the trained scenario's 16.8 mW over the workload go, as listed in the following table in mW (roles
+that change by less than 0.02 mW are left out).
+
+=================================== ============= ============= =============
+Role                                Workload      Trained       Change
+=================================== ============= ============= =============
+bank write bus                      0.35          5.41          +5.06
+register clock pins                 8.27          11.65         +3.39
+bank read bus                       0.07          2.55          +2.48
+register data                       5.14          7.42          +2.28
+combinational logic                 7.15          9.07          +1.92
+clock tree buffers                  6.03          7.62          +1.59
+clock gates                         0.99          1.30          +0.31
+macros, Liberty power only          8.92          8.68          -0.23
+=================================== ============= ============= =============
+
+Every stage gate of the contexts in flight opens on every bin (one edge a cycle), while about a third of
+the stage's bits change from bin to bin: two unrelated stale words share about half of their estimate bits,
+and the energy shift and count differ too.
+
+The lever is the write word. Whenever the estimate-valid bit that the updater writes back is 0, the
+estimates and the energy shift are written as zero, and the select and write gates compare the word as
+selected. A context without a valid estimate never uses either field, since in acquisition the weight is
+the bin itself and the first confirmed peak loads both (sections 1.3 and 1.6), so no output changes. A
+context whose packet has ended then holds the cleared word, and the words passing the stages are equal
+again for every context without a packet in progress. The change sits in stage 12 of the updater and
+adds no gate and no cycle, so read to write-back stays 14 cycles.
+
+The lever is bounded by the rule of the plan before any change: the whole clock power of the eleven stage
+groups on the trained run of release 1.6 (register clock pins 3.36 mW, their leaf drivers 0.76 mW and the
+gates 0.09 mW, 4.21 mW in all), scaled by the share of bins whose word and the word before both lack a
+valid estimate (97.7%), less the eleven comparators (1.69 mW in 6,070 cells, each cell counted once) and
+the zero select (estimated at 0.12 mW, the power of the present select's 305 cells), which gives 2.30 mW
+(``lp/stale_bound.py``, run r21). The target asks for 2.8 mW below release 1.4 on the trained scenario, and
+release 1.6 lies 0.37 mW above it, so 3.17 mW is needed. The bound falls short by 0.87 mW, limited by the
+comparators, and the miss is recorded in ``signoff/pending``. The rule counts only the stage groups' clocks. The same zero words also
+stop the bank write and read buses, whose 7.96 mW on the trained run follow the words that they carry, and
+the stage registers' data, so the lever is taken and measured on the revision's layout.

@@ -86,6 +86,7 @@ def main():
         return found
 
     rows = []
+    comparator_cells = set()
     for gate in STAGE_GATES:
         if gate not in instances:
             fail(f"stage gate {gate} is not in the netlist")
@@ -94,6 +95,7 @@ def main():
             fail(f"stage gate {gate} is not in the profile")
         buffers = leaf_buffers(net_of(gate, "GCLK"), set())
         comparator = input_cone([net_of(gate, "ENA")], set())
+        comparator_cells |= comparator
         rows.append({
             "gate": gate,
             "registers": entry["registers"],
@@ -112,7 +114,8 @@ def main():
     select_mw = sum(watts(name) for name in select_cone) * 1e3
 
     clock_mw = sum(row["pins_mw"] + row["leaf_mw"] + row["gate_mw"] for row in rows)
-    comparators_mw = sum(row["comparator_mw"] for row in rows)
+    # A cell that feeds several enables counts once
+    comparators_mw = sum(watts(name) for name in comparator_cells) * 1e3
     bound = clock_mw * args.pair_share - comparators_mw - select_mw
     margin = args.reference_mw - args.revision_mw
     needed = args.target_mw - margin
@@ -123,18 +126,22 @@ def main():
               f"{row['gate_mw']:>7.3f} {row['comparator_cells']:>9} {row['comparator_mw']:>7.3f}")
     print(f"FIGURE stage_groups_clock_mw {clock_mw:.3f}")
     print(f"FIGURE pair_share {args.pair_share:.4f}")
-    print(f"FIGURE comparators_mw {comparators_mw:.3f}")
+    print(f"FIGURE comparators_mw {comparators_mw:.3f} ({len(comparator_cells)} cells)")
     print(f"FIGURE zero_select_estimate_mw {select_mw:.3f} ({len(select_cone)} cells of the present select)")
     print(f"FIGURE stale_bound_mw {bound:.3f}")
     print(f"FIGURE margin_below_reference_mw {margin:.3f}")
     print(f"FIGURE needed_mw {needed:.3f}")
     Path(args.out).write_text(json.dumps({
-        "rows": rows, "clock_mw": clock_mw, "pair_share": args.pair_share, "comparators_mw": comparators_mw,
+        "rows": rows, "comparator_cells": len(comparator_cells), "clock_mw": clock_mw, "pair_share": args.pair_share, "comparators_mw": comparators_mw,
         "zero_select_mw": select_mw, "bound_mw": bound, "margin_mw": margin, "needed_mw": needed}, indent=2) + "\n")
-    limiting = max(rows, key=lambda row: row["pins_mw"] + row["leaf_mw"] + row["gate_mw"])
+    # What limits the bound: the largest of the parts taken off the scaled clock power
+    parts = {"the eleven comparators": comparators_mw, "the zero select": select_mw,
+             "bins with a valid estimate on either side": clock_mw * (1.0 - args.pair_share)}
+    limiting = max(parts, key=parts.get)
+    print(f"FIGURE stale_bound_limit {limiting} ({parts[limiting]:.2f} mW of {clock_mw:.2f} mW)")
     if bound < needed:
-        print(f"FAIL  the bound {bound:.2f} mW falls short of the {needed:.2f} mW still needed "
-              f"(largest group {limiting['gate']})")
+        print(f"FAIL  the bound {bound:.2f} mW falls short of the {needed:.2f} mW still needed, "
+              f"limited by {limiting} ({parts[limiting]:.2f} mW of the groups' {clock_mw:.2f} mW)")
         return 1
     print(f"PASS  the bound {bound:.2f} mW covers the {needed:.2f} mW still needed")
     return 0
