@@ -3,21 +3,28 @@
 # ------------------------------------------------------------------------------
 # The reference is the release 1.4 RTL, the candidate the same with
 # lp/rtl.patch where that file exists. Both are renamed and placed side by side
-# in a wrapper named saida_pdet, which gives the bench the candidate's outputs
-# and compares every output of the two at each edge of its clock.
+# in a wrapper named saida_pdet, which gives the bench the candidate's outputs,
+# compares every output of the two at each edge of its clock and checks every
+# context word that the candidate's banks return.
 
 LOCKSTEP_BUILD   := build/lp/lockstep
 LOCKSTEP_TESTS   := lp/lockstep
 LOCKSTEP_WRAPPER := $(LOCKSTEP_TESTS)/saida_pdet_lockstep.sv
+LOCKSTEP_CHECK   := $(LOCKSTEP_TESTS)/context_read_check.sv
 LOCKSTEP_RENAME  := python3 $(LOCKSTEP_TESTS)/rename_modules.py
 LOCKSTEP_RUNS    := python3 $(LOCKSTEP_TESTS)/lockstep_runs.py
 
-# The release 1.2 and 1.4 patches and the bench correction of release 1.5
-LOCKSTEP_REFERENCE_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch
+# The release 1.2 and 1.4 patches, the bench correction of release 1.5 and the
+# scenario tests of release 1.7
+LOCKSTEP_REFERENCE_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch \
+                              $(wildcard lp/tb.patch)
 LOCKSTEP_CANDIDATE_PATCHES := $(LOCKSTEP_REFERENCE_PATCHES) $(wildcard lp/rtl.patch)
 LOCKSTEP_FAULT_PATCHES     := $(LOCKSTEP_CANDIDATE_PATCHES) tests/cases/lockstep_delay.patch
 
-.PHONY: lp-lockstep lp-lockstep-fault FORCE
+# The release 1.6 RTL patch, which keeps stale estimates
+LOCKSTEP_STALE_PATCHES     := $(LOCKSTEP_REFERENCE_PATCHES) tests/cases/lockstep_stale_estimates.patch
+
+.PHONY: lp-lockstep lp-lockstep-fault lp-lockstep-stale-fault FORCE
 
 include tools/lockstep.mk
 
@@ -58,6 +65,9 @@ $(LOCKSTEP_BUILD)/candidate/sources.md5: FORCE
 $(LOCKSTEP_BUILD)/fault/sources.md5: FORCE
 	$(call lockstep_stamp,$(LOCKSTEP_INPUTS) $(LOCKSTEP_FAULT_PATCHES))
 
+$(LOCKSTEP_BUILD)/stale/sources.md5: FORCE
+	$(call lockstep_stamp,$(LOCKSTEP_INPUTS) $(LOCKSTEP_STALE_PATCHES))
+
 $(LOCKSTEP_BUILD)/reference/renamed.done: $(LOCKSTEP_BUILD)/reference/sources.md5
 	$(call lockstep_copy,$(@D),$(LOCKSTEP_REFERENCE_PATCHES),_ref)
 
@@ -67,17 +77,21 @@ $(LOCKSTEP_BUILD)/candidate/renamed.done: $(LOCKSTEP_BUILD)/candidate/sources.md
 $(LOCKSTEP_BUILD)/fault/renamed.done: $(LOCKSTEP_BUILD)/fault/sources.md5
 	$(call lockstep_copy,$(@D),$(LOCKSTEP_FAULT_PATCHES),_lp)
 
+$(LOCKSTEP_BUILD)/stale/renamed.done: $(LOCKSTEP_BUILD)/stale/sources.md5
+	$(call lockstep_copy,$(@D),$(LOCKSTEP_STALE_PATCHES),_lp)
+
 # ------------------------------------------------------------------------------
 # File lists
 # ------------------------------------------------------------------------------
-# Cell and macro models, both RTLs, the wrapper, then the locked bench of
-# release 1.4 or the random bench. $(1) is the candidate's folder.
+# Cell and macro models, both RTLs, the read check and the wrapper, then the
+# locked bench or the random bench, written into folder $(1). The candidate is
+# that of folder $(2) and the wrapper $(3), where they are given.
 
 LOCKSTEP_REFERENCE := $(LOCKSTEP_BUILD)/reference
 
 define lockstep_lists
 	ls $(LOCKSTEP_REFERENCE)/tb/cells/*.sv $(LOCKSTEP_REFERENCE)/tb/macros/*.sv $(LOCKSTEP_REFERENCE)/renamed/*.sv \
-	    $(1)/renamed/*.sv $(LOCKSTEP_WRAPPER) > $(1)/design.f
+	    $(or $(2),$(1))/renamed/*.sv $(LOCKSTEP_CHECK) $(or $(3),$(LOCKSTEP_WRAPPER)) > $(1)/design.f
 	cat $(1)/design.f > $(1)/locked.f
 	printf '$(LOCKSTEP_REFERENCE)/tb/%s\n' reference_model.sv stimulus_pkg.sv saida_pdet_tb.sv >> $(1)/locked.f
 	cat $(1)/design.f > $(1)/random.f
@@ -88,15 +102,20 @@ endef
 # Runs
 # ------------------------------------------------------------------------------
 # Every run of the locked bench (the speed grade's list, the release 1.4 bench
-# with its correction) at the product's clk_core period, and the random bench
-# with several seeds. A run passes with no difference, BENCH PASS, every test
-# of its list started at that period and the wrapper's summary printed.
+# with its correction), the idle and trained scenarios, each at the product's
+# clk_core period, and the random bench with several seeds. A run passes with
+# no difference, no stale context word, BENCH PASS, every test of its list
+# started at that period and the wrapper's summary printed, with a context
+# read checked wherever one was requested. The trained run must print its
+# share of stale contexts.
 
-LOCKSTEP_DESIGN  := speed/design.json
-LOCKSTEP_PERIOD  := 0.909
-LOCKSTEP_SEEDS   := 1 2 3 4 5 6 7 8 9 10 11 12
-LOCKSTEP_TIMEOUT := 120
-LOCKSTEP_JOBS    := 4
+LOCKSTEP_DESIGN    := speed/design.json
+LOCKSTEP_PERIOD    := 0.909
+LOCKSTEP_SEEDS     := 1 2 3 4 5 6 7 8 9 10 11 12
+LOCKSTEP_SCENARIOS := idle trained
+LOCKSTEP_FIGURES   := trained:stale_share
+LOCKSTEP_TIMEOUT   := 120
+LOCKSTEP_JOBS      := 4
 
 LOCKSTEP_RUN = $(LOCKSTEP_RUNS) --design $(LOCKSTEP_DESIGN) --period $(LOCKSTEP_PERIOD) \
                --timeout $(LOCKSTEP_TIMEOUT) --jobs $(LOCKSTEP_JOBS) --work $(1)/runs \
@@ -106,8 +125,10 @@ LOCKSTEP_RUN = $(LOCKSTEP_RUNS) --design $(LOCKSTEP_DESIGN) --period $(LOCKSTEP_
 lp-lockstep: $(LOCKSTEP_REFERENCE)/renamed.done $(LOCKSTEP_BUILD)/candidate/renamed.done
 	$(call lockstep_lists,$(LOCKSTEP_BUILD)/candidate)
 	@echo "candidate: $(if $(wildcard lp/rtl.patch),the release 1.4 RTL with lp/rtl.patch,the release 1.4 RTL itself, since lp/rtl.patch does not exist)"
+	@echo "bench: $(if $(wildcard lp/tb.patch),with lp/tb.patch,without lp/tb.patch, so the scenario runs will fail)"
 	@rm -rf $(LOCKSTEP_BUILD)/candidate/runs
-	$(call LOCKSTEP_RUN,$(LOCKSTEP_BUILD)/candidate) --seeds $(LOCKSTEP_SEEDS)
+	$(call LOCKSTEP_RUN,$(LOCKSTEP_BUILD)/candidate) --seeds $(LOCKSTEP_SEEDS) --scenarios $(LOCKSTEP_SCENARIOS) \
+	    --figures $(LOCKSTEP_FIGURES)
 
 # ------------------------------------------------------------------------------
 # Fault cases
@@ -145,5 +166,45 @@ lp-lockstep-fault: $(LOCKSTEP_REFERENCE)/renamed.done $(LOCKSTEP_FAULT)/renamed.
 	@grep -m 1 'rpt_taken' $(LOCKSTEP_FAULT)/port.log || \
 	    { cat $(LOCKSTEP_FAULT)/port.log; echo "FAIL  a wrapper port named rpt_taken failed on another port"; exit 1; }
 	@echo "PASS  a wrapper port named rpt_taken fails the port comparison, as it must"
+
+# ------------------------------------------------------------------------------
+# Stale estimates
+# ------------------------------------------------------------------------------
+# The release 1.6 RTL keeps the estimates and the energy shift of a context
+# whose estimate-valid bit clears, with every output as release 1.4's. The
+# trained run of that candidate must fail on the context invariant alone, with
+# no output difference and BENCH PASS. Copies of the wrapper whose checks see
+# no read, or miss the reads of one pair, must fail the workload run of the
+# locked bench on their count of reads.
+
+LOCKSTEP_STALE := $(LOCKSTEP_BUILD)/stale
+
+# The workload run with the read_select connections on lines $(2) of the
+# wrapper tied low ($(3) of them) must fail with message $(4)
+define lockstep_blind
+	@rm -rf $(LOCKSTEP_STALE)/$(1)
+	@mkdir -p $(LOCKSTEP_STALE)/$(1)
+	@sed '$(2)s/(u_candidate[^)]*)/(0)/' $(LOCKSTEP_WRAPPER) > $(LOCKSTEP_STALE)/$(1)/wrapper.sv
+	@test $$(grep -c 'read_select  (0)' $(LOCKSTEP_STALE)/$(1)/wrapper.sv) -eq $(3) || \
+	    { echo "FAIL  the wrapper copy $(1) does not tie $(3) read_select connections low"; exit 1; }
+	$(call lockstep_lists,$(LOCKSTEP_STALE)/$(1),$(LOCKSTEP_BUILD)/candidate,$(LOCKSTEP_STALE)/$(1)/wrapper.sv)
+	@if $(call LOCKSTEP_RUN,$(LOCKSTEP_STALE)/$(1)) --only locked_01 --title lp-lockstep-$(1) \
+	    > $(LOCKSTEP_STALE)/$(1)/runs.log 2>&1; then \
+	    cat $(LOCKSTEP_STALE)/$(1)/runs.log; echo "FAIL  the wrapper copy $(1) passed"; exit 1; \
+	fi
+	@grep -m 1 '$(4)' $(LOCKSTEP_STALE)/$(1)/runs.log || \
+	    { cat $(LOCKSTEP_STALE)/$(1)/runs.log; echo "FAIL  the wrapper copy $(1) failed for another reason"; exit 1; }
+	@echo "PASS  the wrapper copy $(1) fails on its count of context reads, as it must"
+endef
+
+lp-lockstep-stale-fault: $(LOCKSTEP_REFERENCE)/renamed.done $(LOCKSTEP_STALE)/renamed.done \
+                         $(LOCKSTEP_BUILD)/candidate/renamed.done
+	$(call lockstep_lists,$(LOCKSTEP_STALE))
+	@rm -rf $(LOCKSTEP_STALE)/runs
+	$(call LOCKSTEP_RUN,$(LOCKSTEP_STALE)) --scenarios trained --figures $(LOCKSTEP_FIGURES) \
+	    --only scenario_trained --expect-invariant --title lp-lockstep-stale-fault
+
+	$(call lockstep_blind,none,/\.read_select /,8,context reads requested and none checked)
+	$(call lockstep_blind,one_pair,/\.read_select .*u_bank_pair_7\./,1,checked and [0-9]* in flight)
 
 FORCE:

@@ -123,8 +123,114 @@ module saida_pdet (
     compare("scan_out[6:0]", reference_scan_out[6:0], candidate_scan_out[6:0]);
   end
 
-  final
+  // ---------------------------------------------------------------------------
+  // Context words read by the candidate
+  // ---------------------------------------------------------------------------
+
+  // Every word that a bank of the candidate returns, in both halves, must hold
+  // zero estimates and a zero energy shift when its estimate-valid bit is 0.
+  // Pairs 0 to 3 form the west read chain and pairs 4 to 7 the east one.
+  context_read_check #(.OUTER_BANK(0), .INNER_BANK(2)) u_pair_0_check (
+    .clk          (clk_core),
+    .rst          (u_candidate.u_context_engine.u_bank_pair_0.rst),
+    .read_enable  (u_candidate.u_context_engine.u_bank_pair_0.read_enable),
+    .read_address (u_candidate.u_context_engine.u_bank_pair_0.read_address),
+    .read_select  (u_candidate.u_context_engine.u_bank_pair_0.read_select),
+    .read_data    (u_candidate.u_context_engine.u_bank_pair_0.read_data)
+  );
+
+  context_read_check #(.OUTER_BANK(4), .INNER_BANK(6)) u_pair_1_check (
+    .clk          (clk_core),
+    .rst          (u_candidate.u_context_engine.u_bank_pair_1.rst),
+    .read_enable  (u_candidate.u_context_engine.u_bank_pair_1.read_enable),
+    .read_address (u_candidate.u_context_engine.u_bank_pair_1.read_address),
+    .read_select  (u_candidate.u_context_engine.u_bank_pair_1.read_select),
+    .read_data    (u_candidate.u_context_engine.u_bank_pair_1.read_data)
+  );
+
+  context_read_check #(.OUTER_BANK(8), .INNER_BANK(10)) u_pair_2_check (
+    .clk          (clk_core),
+    .rst          (u_candidate.u_context_engine.u_bank_pair_2.rst),
+    .read_enable  (u_candidate.u_context_engine.u_bank_pair_2.read_enable),
+    .read_address (u_candidate.u_context_engine.u_bank_pair_2.read_address),
+    .read_select  (u_candidate.u_context_engine.u_bank_pair_2.read_select),
+    .read_data    (u_candidate.u_context_engine.u_bank_pair_2.read_data)
+  );
+
+  context_read_check #(.OUTER_BANK(12), .INNER_BANK(14)) u_pair_3_check (
+    .clk          (clk_core),
+    .rst          (u_candidate.u_context_engine.u_bank_pair_3.rst),
+    .read_enable  (u_candidate.u_context_engine.u_bank_pair_3.read_enable),
+    .read_address (u_candidate.u_context_engine.u_bank_pair_3.read_address),
+    .read_select  (u_candidate.u_context_engine.u_bank_pair_3.read_select),
+    .read_data    (u_candidate.u_context_engine.u_bank_pair_3.read_data)
+  );
+
+  context_read_check #(.OUTER_BANK(13), .INNER_BANK(15)) u_pair_4_check (
+    .clk          (clk_core),
+    .rst          (u_candidate.u_context_engine.u_bank_pair_4.rst),
+    .read_enable  (u_candidate.u_context_engine.u_bank_pair_4.read_enable),
+    .read_address (u_candidate.u_context_engine.u_bank_pair_4.read_address),
+    .read_select  (u_candidate.u_context_engine.u_bank_pair_4.read_select),
+    .read_data    (u_candidate.u_context_engine.u_bank_pair_4.read_data)
+  );
+
+  context_read_check #(.OUTER_BANK(9), .INNER_BANK(11)) u_pair_5_check (
+    .clk          (clk_core),
+    .rst          (u_candidate.u_context_engine.u_bank_pair_5.rst),
+    .read_enable  (u_candidate.u_context_engine.u_bank_pair_5.read_enable),
+    .read_address (u_candidate.u_context_engine.u_bank_pair_5.read_address),
+    .read_select  (u_candidate.u_context_engine.u_bank_pair_5.read_select),
+    .read_data    (u_candidate.u_context_engine.u_bank_pair_5.read_data)
+  );
+
+  context_read_check #(.OUTER_BANK(5), .INNER_BANK(7)) u_pair_6_check (
+    .clk          (clk_core),
+    .rst          (u_candidate.u_context_engine.u_bank_pair_6.rst),
+    .read_enable  (u_candidate.u_context_engine.u_bank_pair_6.read_enable),
+    .read_address (u_candidate.u_context_engine.u_bank_pair_6.read_address),
+    .read_select  (u_candidate.u_context_engine.u_bank_pair_6.read_select),
+    .read_data    (u_candidate.u_context_engine.u_bank_pair_6.read_data)
+  );
+
+  context_read_check #(.OUTER_BANK(1), .INNER_BANK(3)) u_pair_7_check (
+    .clk          (clk_core),
+    .rst          (u_candidate.u_context_engine.u_bank_pair_7.rst),
+    .read_enable  (u_candidate.u_context_engine.u_bank_pair_7.read_enable),
+    .read_address (u_candidate.u_context_engine.u_bank_pair_7.read_address),
+    .read_select  (u_candidate.u_context_engine.u_bank_pair_7.read_select),
+    .read_data    (u_candidate.u_context_engine.u_bank_pair_7.read_data)
+  );
+
+  final begin
+    longint requested;
+    longint checked;
+    longint stale;
+    longint in_flight;
+
+    requested = u_pair_0_check.requested + u_pair_1_check.requested + u_pair_2_check.requested
+              + u_pair_3_check.requested + u_pair_4_check.requested + u_pair_5_check.requested
+              + u_pair_6_check.requested + u_pair_7_check.requested;
+    checked   = u_pair_0_check.checked + u_pair_1_check.checked + u_pair_2_check.checked
+              + u_pair_3_check.checked + u_pair_4_check.checked + u_pair_5_check.checked
+              + u_pair_6_check.checked + u_pair_7_check.checked;
+    stale     = u_pair_0_check.stale + u_pair_1_check.stale + u_pair_2_check.stale + u_pair_3_check.stale
+              + u_pair_4_check.stale + u_pair_5_check.stale + u_pair_6_check.stale + u_pair_7_check.stale;
+    in_flight = u_pair_0_check.in_flight() + u_pair_1_check.in_flight() + u_pair_2_check.in_flight()
+              + u_pair_3_check.in_flight() + u_pair_4_check.in_flight() + u_pair_5_check.in_flight()
+              + u_pair_6_check.in_flight() + u_pair_7_check.in_flight();
+
+    // A read that the checks did not see leaves the invariant unchecked
+    if (requested > 0 && checked == 0)
+      $error("invariant: %0d context reads requested and none checked", requested);
+    else if (checked + in_flight != requested)
+      $error("invariant: %0d context reads requested, %0d checked and %0d in flight", requested, checked,
+             in_flight);
+
     $display("lockstep: compared at %0d clk_core and %0d clk_link edges, %0d mismatches", core_edges, link_edges,
              mismatches);
+    $display("lockstep: %0d context reads checked of %0d requested, %0d with stale estimates", checked, requested,
+             stale);
+  end
 
 endmodule
