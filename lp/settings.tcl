@@ -36,6 +36,11 @@ set clock_latency_targets {
 # larger buffers are slower on the routed wires than the estimates read them
 # (run r20). The ECO stage sizes each clock's trunk again on the routed and
 # extracted wires, to release 1.4's means from the project's clock report.
+# The flow reads clk_core 10.2 ps later and clk_link 4.9 and 3.6 ps sooner
+# than the clock report at SS and FF (run r21, attempt 1), so each target is
+# release 1.4's mean (clk_core 442.3 and 276.6 ps, clk_link 317.1 and
+# 201.5 ps) moved by that offset.
 set clock_routed_targets {
-    clk_link {SS 317.1 FF 201.5}
+    clk_core {SS 452.5 FF 286.8}
+    clk_link {SS 312.2 FF 197.9}
 }
