@@ -75,16 +75,18 @@ ci-floorplan: place
 # ------------------------------------------------------------------------------
 # Every stage to GDS of the release 1.1 base, of the release 1.2 ECO on it, of
 # the release 1.3 spare cells on that, of the release 1.4 metal-only fix on
-# the spares and of the release 1.5 speed grade, the whole sign-off run of
-# the five configurations, the proof of the fix's gate-level patch, its mask
-# change list, the project's own checks and the scan shift simulation on the
-# ECO, spare, fixed and speed layouts, and the final DEF checksums. Each
+# the spares, of the release 1.5 speed grade and of the low-power revision
+# with its spare cells, the whole sign-off run of the six configurations, the
+# proof of the fix's gate-level patch, its mask change list, the project's
+# own checks and the scan shift simulation on the ECO, spare, fixed, speed
+# and low-power layouts, the revision's lockstep run, mean arrivals and
+# trained power against release 1.4's, and the final DEF checksums. Each
 # result is kept, so that one failure does not hide the others, and the
 # target fails if any of them failed. The sign-off runs go one at a time,
 # since two of this block side by side fill the machine's memory and three
 # were stopped by the kernel (r19), and the checks run beside them.
 
-signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout speed-gds lp-gds
+signoff: gds eco-gds spare-gds spare-layout metal-synth metal-gds metal-layout speed-gds lp-gds lp-spare-gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_LANES)

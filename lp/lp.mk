@@ -8,7 +8,7 @@
 LP_BUILD   := build/lp
 LP_SOURCES := $(LP_BUILD)/src
 LP_LAYOUT  := $(LP_BUILD)/saida_pdet
-LP_FINAL   := $(LP_LAYOUT)
+LP_FINAL   := $(LP_BUILD)/spare
 LP_DESIGN  := lp/design.json
 LP_CONFIG  := signoff/saida_pdet_lp.toml
 LP_SDC     := constraints/saida_pdet_func.sdc
@@ -66,6 +66,10 @@ lp-route: $(LP_SOURCES)/applied
 lp-gds: $(LP_SOURCES)/applied
 	$(LP_FLOW) gds
 
+# Spare cell groups on the routed layout, which give the revision's final
+# views in build/lp/spare
+include lp/spare.mk
+
 # Mean register arrivals at the tree on placement estimates, the clock trim's
 # targets when run on the release 1.4 base (the default) and its result when
 # run on the revision (BLOCK_BUILD=build/lp/saida_pdet)
@@ -91,12 +95,10 @@ LP_CLOCK_LOG     := $(LP_BUILD)/checks/clock-tree.log
 .PHONY: lp-checks lp-scan-check lp-arrivals lp-arrival-faults
 
 lp-checks: $(LP_SOURCES)/applied
-	$(MAKE) checks FLOW_STAGES=0 DESIGN_JSON=$(LP_DESIGN) BLOCK_BUILD=$(LP_LAYOUT) CHECKS_BUILD=$(LP_BUILD)/checks \
-	    SDC_FUNC=$(LP_SDC) RMW_SPAN=$(LP_RMW_SPAN)
+	$(MAKE) checks FLOW_STAGES=0 DESIGN_JSON=$(LP_DESIGN) BLOCK_BUILD=$(LP_FINAL) CHECKS_BUILD=$(LP_BUILD)/checks \
+	    SDC_FUNC=$(LP_SDC) RMW_SPAN=$(LP_RMW_SPAN) SPARE_CHECK=1
 
-lp-scan-check: $(LP_LAYOUT)/6_final.v
-	python3 scripts/scan_shift/scan_shift.py --netlist $(LP_LAYOUT)/6_final.v \
-	    --chains $(LP_LAYOUT)/scan_chains.txt --work $(LP_BUILD)/scan_shift
+lp-scan-check: lp-spare-scan-check
 
 # Both clock reports come from the checks of each layout (make metal-checks,
 # make lp-checks).
@@ -141,9 +143,9 @@ lp-profile: $(METAL_LAYOUT)/6_final.v $(METAL_SOURCES)/applied
 	    --table $(LP_PROFILE)/release14/instances.tsv --lef $(PROFILE_LEFS) --target-mw $(LP_RECOVER_MW) \
 	    --out $(LP_PROFILE)/release14/bounds.json
 
-lp-profile-revision: $(LP_LAYOUT)/6_final.v
+lp-profile-revision: $(LP_FINAL)/6_final.v
 	@test -f $(SIGNOFF_OUT)/saida_pdet_lp/report.json || { echo "FAIL run the revision's sign-off first"; exit 1; }
-	$(call power_profile,$(SIGNOFF_OUT)/saida_pdet_lp,$(LP_LAYOUT)/6_final.v,$(LP_PROFILE)/revision)
+	$(call power_profile,$(SIGNOFF_OUT)/saida_pdet_lp,$(LP_FINAL)/6_final.v,$(LP_PROFILE)/revision)
 
 # Bad inputs that the profile and the bounds must reject
 lp-profile-faults:
@@ -157,18 +159,18 @@ lp-profile-faults:
 # takes the revision in the product's slot, so its abstract must be release
 # 1.4's byte for byte.
 
-LP_FINAL_VIEWS := $(addprefix $(LP_LAYOUT)/6_final.,odb def v gds)
+LP_FINAL_VIEWS := $(addprefix $(LP_FINAL)/6_final.,odb def v gds)
 LP_HANDOFF     := $(LP_BUILD)/handoff
 LP_SIGNOFF     ?= $(SIGNOFF_OUT)/saida_pdet_lp/report.json
 
 .PHONY: lp-handoff lp-handoff-check lp-lef-compare
 
 lp-handoff: $(LP_FINAL_VIEWS)
-	$(MAKE) --no-print-directory $(addprefix -o ,$(LP_FINAL_VIEWS)) handoff FLOW_STAGES=0 BLOCK_BUILD=$(LP_LAYOUT) \
+	$(MAKE) --no-print-directory $(addprefix -o ,$(LP_FINAL_VIEWS)) handoff FLOW_STAGES=0 BLOCK_BUILD=$(LP_FINAL) \
 	    SDC_FUNC=$(LP_SDC) HANDOFF_CONFIG=$(LP_CONFIG) HANDOFF_BUILD=$(LP_HANDOFF)
 
 lp-handoff-check: $(LP_FINAL_VIEWS)
-	$(MAKE) --no-print-directory $(addprefix -o ,$(LP_FINAL_VIEWS)) handoff-check FLOW_STAGES=0 BLOCK_BUILD=$(LP_LAYOUT) \
+	$(MAKE) --no-print-directory $(addprefix -o ,$(LP_FINAL_VIEWS)) handoff-check FLOW_STAGES=0 BLOCK_BUILD=$(LP_FINAL) \
 	    SDC_FUNC=$(LP_SDC) HANDOFF_CONFIG=$(LP_CONFIG) HANDOFF_BUILD=$(LP_HANDOFF) HANDOFF_SIGNOFF=$(LP_SIGNOFF)
 
 lp-lef-compare:
@@ -178,7 +180,7 @@ lp-lef-compare:
 	    --top $(DESIGN_TOP)
 
 # The revision's final DEF is listed beside the five that must not change
-FINAL_DEFS += $(LP_LAYOUT)/6_final.def
+FINAL_DEFS += $(LP_FINAL)/6_final.def
 include tools/lp_equiv.mk
 include lp/lockstep.mk
 include lp/scenarios.mk

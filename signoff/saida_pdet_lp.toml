@@ -9,14 +9,16 @@ design  = "$design"
 design         = "lp/design.json"
 power_scenario = "signoff/scenarios/workload.toml"
 build          = "build/lp/saida_pdet"
+final          = "build/lp/spare"
 platform       = "build/platform"
 
-# The release 1.4 function with the revision's RTL patch where there is one,
-# synthesized at the product's 0.909 ns and laid out in the product's slot
+# The release 1.4 function with the revision's RTL patch, synthesized at the
+# product's 0.909 ns, laid out in the product's slot and given the spare
+# cell groups of the product's plan on its routed layout
 [files]
 synth = "$build/1_synth.v"
-def   = "$build/6_final.def"
-gds   = "$build/6_final.gds"
+def   = "$final/6_final.def"
+gds   = "$final/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Product slot
