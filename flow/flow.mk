@@ -203,7 +203,24 @@ PICTURE_LEFS  := $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram7_64x
 
 .PHONY: picture
 
-picture: $(BLOCK_BUILD)/6_final.png
+# With the stage rules in, a folder that another configuration built would
+# be built again with this call's design and settings, so the call is
+# refused unless the folder's stamps name exactly this call's inputs.
+picture:
+ifeq ($(FLOW_STAGES),1)
+	@python3 scripts/check_build_folder.py $(BLOCK_BUILD) --stage synth.md5 $(SYNTH_INPUTS) \
+	    --stage floorplan.md5 $(FLOORPLAN_INPUTS) --stage place.md5 $(PLACE_INPUTS)
+endif
+	@$(MAKE) --no-print-directory $(BLOCK_BUILD)/6_final.png
+
+# The refusal on copies of the stamps of a folder that the low-power
+# revision's rules built
+PICTURE_FAULT_FOLDER ?= build/lp/saida_pdet
+
+.PHONY: picture-faults
+
+picture-faults:
+	bash tests/cases/picture_folder_faults.sh $(PICTURE_FAULT_FOLDER)
 
 $(BLOCK_BUILD)/6_final.png: $(BLOCK_BUILD)/6_final.gds flow/lib/picture.py
 	@mkdir -p $(FLOW_LOGS)
