@@ -5,12 +5,14 @@
 
 # eqcheck finds no relation between the revision's whole netlist and the
 # release 1.4 RTL within 900 s (run r20). The patch changes two units, so
-# each is synthesized alone from the revision's RTL and proved against the
+# each was synthesized alone from the revision's RTL and proved against the
 # same unit of the release 1.4 RTL, scan held off. eqcheck gave no answer on
-# either unit either (run r20), so the lockstep run stands for the proof and
-# this target stays as the record of the attempt.
+# either unit (run r20), so the lockstep run stands for the proof and this
+# target stays as the record of the attempt. From release 1.7 the updater
+# writes zero estimates where release 1.4 keeps them, so only the context
+# pipe can match its release 1.4 unit, and it is the one unit left here.
 
-LP_UNITS       := context_pipe estimate_updater
+LP_UNITS       := context_pipe
 LP_UNIT_BUILD  := $(LP_BUILD)/units
 
 # $(1) unit, $(2) source folder of the revision's RTL, $(3) run folder
