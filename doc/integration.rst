@@ -241,6 +241,28 @@ with 3 mW per context bank and 1.5 mW per 64x256 macro on top of the macros' Lib
 the drops of the levels add, so the SoC grid above must keep its own share within the chip's budget less
 this block's.
 
+Power depends on what the block's contexts hold. Three scenarios are measured by sign-off's power check on
+each layout's final netlist with extracted parasitics at TT, as listed in the following table in mW (run
+r21). In the idle window the streams are defined and every input is still, the workload is the product's
+sustained workload, and the trained scenario runs the same bursts over contexts that hold the estimates of
+ended packets, as a gateway's contexts do after some uptime. Sign-off adds 3 mW for each bank and 1.5 mW
+for each table to the macros whatever their activity (51.0 mW), and at idle every macro clock is stopped,
+so the idle figure for the SoC's budget is sign-off's less those 51.0 mW. In the other scenarios the adders
+are the same for every layout.
+
+==================== ============ ============ ============ ============
+Layout               Idle         Idle, SoC    Workload     Trained
+==================== ============ ============ ============ ============
+release 1.4          62.46        11.46        94.81        105.20
+speed grade          63.55        12.55        98.81        110.50
+release 1.6          61.87        10.87        88.78        105.57
+release 1.7          61.79        10.79        88.60        88.41
+==================== ============ ============ ============ ============
+
+A SoC budget for the field takes the trained figure of its layout, and one for standby the idle figure
+without the adders. Every figure rests on the fakeram's typical-only Liberty and is an estimate. The static
+drop at each layout's highest-power scenario is given in run r21.
+
 8. Spare cells and metal-only fixes
 ===================================
 
@@ -425,4 +447,45 @@ report, with the timer's default activity (section 1), gives 194 mW and 1.35% on
 against 184 mW, 1.95% and 1.75% for release 1.4. Most of the difference is combinational logic (71.8 mW
 against 64.8 mW), which takes in the comparators at the default activity, while the workload changes their
 words rarely. Both rest on the fakeram's typical-only Liberty and are estimates. The grid, the supply pins
-and their currents' path are those of the product. The revision has no spare cells, so a metal-only fix of release 1.4 does not carry over to it.
+and their currents' path are those of the product. Release 1.6 had no spare cells, so a metal-only fix of release 1.4 does not carry over to it.
+
+12. Release 1.7: the low-power revision in the field
+====================================================
+
+Release 1.7 updates the low-power revision in place (specification, section 5.10). Its stage gates stayed
+shut on release 1.6 only while the words passing them were equal, which held on the product's workload
+because most contexts had never confirmed a peak. A context keeps the estimates of its last packet after
+the packet ends, so in the field release 1.6 draws about as much as release 1.4 (105.57 against 105.20 mW
+on the trained scenario). Release 1.7 writes the estimates and the energy shift as zero whenever it writes
+a context back without a valid estimate, and draws 88.41 mW there. Software sees the release 1.4 block:
+the same registers, reports, latencies in cycles and meeting outcomes, and the stored estimates of an
+ended packet, which no port shows, are now zero.
+
+What changes for a chip team between release 1.6 and release 1.7 is listed in the following table.
+
+=============================== ==========================================================================
+Item                            Release 1.7 against release 1.6
+=============================== ==========================================================================
+saida_pdet.lef                  the same, byte for byte, and release 1.4's (make lp-lef-compare)
+saida_pdet.gds                  a layout of its own: new placement, tree trims and 55 spare groups
+saida_pdet.v, saida_pdet.spef   a netlist and parasitics of their own, with the spares
+saida_pdet_MODE_CORNER.lib      new arcs and latencies at the same period
+saida_pdet_func.sdc, shift      the product's budgets, with reference registers of the new layout
+mean register arrivals          within 1.7 ps of release 1.4's at SS, TT and FF (release 1.6: 8.3 ps)
+power, trained scenario         88.41 mW (release 1.6: 105.57 mW)
+power budget at idle            10.79 mW without the macro adders (release 1.6: 10.87 mW)
+spare cells                     55 groups, as in release 1.3 (release 1.6: none)
+=============================== ==========================================================================
+
+The worst slacks at sign-off are +38.9 ps for setup at SS and +12.2 ps for hold at FF in both modes, and
+the port registers lie within 22.2 ps of their means.
+
+A metal-only fix of the revision follows section 8 on the release 1.7 database. The spares are named and
+tied as in release 1.3, and each group holds the same 21 cells; their places follow the revision's own
+placement (every logic cell within 28.8 um of a group). The fix keeps the revision's base layers, so the
+revision's sign-off configuration with a [frozen] table that starts from its final DEF and keeps the cells
+and filler is the fix's own. A fix already made on release 1.4 does not carry over as drawn, because its
+spares and routes are those of release 1.3's layout, but its RTL change can be mapped anew onto the
+revision's spares. The revision's chains are those of its own layout, and the spare flops stand outside
+them, as in release 1.3.
+

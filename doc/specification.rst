@@ -952,11 +952,13 @@ adds no gate and no cycle, so read to write-back stays 14 cycles.
 
 The lever is bounded by the rule of the plan before any change: the whole clock power of the eleven stage
 groups on the trained run of release 1.6 (register clock pins 3.36 mW, their leaf drivers 0.76 mW and the
-gates 0.09 mW, 4.21 mW in all), scaled by the share of bins whose word and the word before both lack a
-valid estimate (97.7%), less the eleven comparators (1.69 mW in 6,070 cells, each cell counted once) and
-the zero select (estimated at 0.12 mW, the power of the present select's 305 cells), which gives 2.30 mW
+gates 0.09 mW, 4.21 mW in all), scaled by the share of bins whose word and the word before both lack a valid
+estimate (97.7%), less the eleven comparators (1.69 mW in 6,070 cells, each cell counted once) and the zero
+select (estimated at 0.12 mW, the power of the present select's 305 cells), which gives 2.30 mW
 (``lp/stale_bound.py``, run r21). The target asks for 2.8 mW below release 1.4 on the trained scenario, and
 release 1.6 lies 0.37 mW above it, so 3.17 mW is needed. The bound falls short by 0.87 mW, limited by the
-comparators, and the miss is recorded in ``signoff/pending``. The rule counts only the stage groups' clocks. The same zero words also
-stop the bank write and read buses, whose 7.96 mW on the trained run follow the words that they carry, and
-the stage registers' data, so the lever is taken and measured on the revision's layout.
+comparators, and the miss is recorded in ``signoff/pending``. The rule counts only the stage groups' clocks.
+The same zero words also stop the bank write and read buses, whose 7.96 mW on the trained run follow the
+words that they carry, and the stage registers' data, so the lever is taken and measured on the revision's
+layout. There the trained scenario draws 88.41 mW, 16.79 mW below release 1.4, and the workload 88.60 mW
+(run r21).
