@@ -467,7 +467,7 @@ a sign-off bench cannot reach inside the design, so the   minor     the invarian
 invariant (a context read with estimate-valid 0 holds               bank read of the revision's RTL in   make lp-lockstep-fault on
 zero estimates and a zero energy shift) is not seen by              the lockstep wrapper                 the release 1.6 patch
 the locked bench
-the revision's design description already holds the      minor     idle and trained are selected        make power-scenarios
+the revision's design description already holds the       minor     idle and trained are selected        make power-scenarios
 twelve runs that sign-off accepts                                   through the power check's own
                                                                     settings, not as new runs
 with T_acq = 64, a 64-bin entry's floor grows on every    minor     the training phase keeps fewer than  the trained test's own

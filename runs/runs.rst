@@ -10,6 +10,8 @@ the adjusted capacity, DRC the router's markers. Cells are standard cells withou
 theirs. A record of each run stands beside this file, r12b in the record of r12, r15e in that of r15, and the
 speed grade's attempts r19a and r19b in that of r19. Rows r19a to r19 are the speed grade at 0.833 ns, and
 rows r20a to r20f the attempts of the low-power revision and r20 its release, all in the record of r20.
+Rows r21a to r21d are the four attempts of release 1.7 (the route rows the flow's figures before the
+spares, r21d sign-off on the spare layout) and r21 its release, in the record of r21.
 
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
 Run   Commit       Stage      WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC      Cells     Area (um2)
@@ -43,4 +45,9 @@ r20d  trial        route      +17.1       0         +15.1     100 edges 0       
 r20e  trial        route      +31.7       0         +15.1     54 edges  0        61,376    not recorded
 r20f  102e34a      sign-off   +46.4       0         +13.8     62 edges  0        61,095    10,360
 r20   d34e537      sign-off   +46.4       0         +13.8     62 edges  0        61,095    10,360
+r21a  trial        route      +32.1       0         +14.9     66 edges  0        61,378    not recorded
+r21b  trial        route      +29.7       0         +12.7     66 edges  0        61,407    not recorded
+r21c  trial        route      +32.1       0         +12.7     66 edges  0        61,409    not recorded
+r21d  f222c60      sign-off   +38.9       0         +12.2     66 edges  0        62,564    10,533
+r21   854ef5f      sign-off   +38.9       0         +12.2     66 edges  0        62,564    10,533
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
