@@ -130,10 +130,11 @@ Case                                                      Fix or state          
 a table-port hold between the last bin of one entry and   fixed in the sequencer: only an issued bench ``meetings``
 the first of the next: the held slot counted as the last  bin is a neighbour (r13)
 bin's right neighbour, so its peak was lost
-a run of a disabled entry writes no floor back            open; the bench drives enabled         bench ``meetings``
-                                                          entries where a hold must occur
-the last cycle in which a write-back counts as pending    open; hold runs may end one cycle      bench ``meetings``
-for a table read                                          apart, accepted
+a run of a disabled entry writes no floor back            closed: it writes no context and no    bench ``meetings``
+                                                          floor back (specification, section
+                                                          1.6)
+the last cycle in which a write-back counts as pending    closed: the edges are given in the     bench ``meetings``
+for a table read                                          specification, section 2.3
 hold cycles behind a stream write are counted as holds    closed in release 1.2: a stream write  bench ``meetings``,
                                                           holds no bin (release 1.1: 11 or 12    ``write_skew``
                                                           per write)

@@ -202,7 +202,7 @@ alone never withdraws a report whose transfer has started (interface description
 A stream is configured before its bursts arrive:
 
 1. write each entry of the stream (one per 64 contexts) with its floor, thresholds, confirmation count,
-   length and enable
+   length and enable; a length is written to every entry of the stream while its bursts are stopped
 2. clear the stream's contexts if they were used before
 3. request a status report and wait for it, which shows that both have taken effect
 
@@ -211,9 +211,9 @@ the lanes, so a gateway may rewrite the floor, thresholds, confirmation count or
 the link's full packet rate without losing bins on any antenna. The run of the entry that is in flight
 when the write takes effect finishes under the old settings and its floor is discarded, and every later
 run uses the written values (specification, section 1.8). A status request behind the writes still shows
-that they have taken effect, but detection reports of the runs in flight can follow it. The length of a
-stream should be changed only while its bursts are stopped, since the first burst after the change can
-compare its first bin with the last bin of the old length once. In release 1.1 such a write held the lanes
+that they have taken effect, but detection reports of the runs in flight can follow it. A length is
+written to every entry of the stream while its bursts are stopped, since the first burst after the change
+can compare its first bin with the last bin of the old length once. In release 1.1 such a write held the lanes
 for 11 or 12 cycles and a second write to the same entry overflowed the skew FIFOs.
 
 6. Test

@@ -166,13 +166,17 @@ bin at a full FIFO (overflow)                        counted once; the bin is di
 mismatch and overflow in the same cycle              both counted, one flush
 report buffer full                                   the new report is dropped and counted
 report taken on the link while the report buffer is  the place that it frees reaches the core through the
-full (release 1.5 wording)                           report crossing FIFO. A report that enters at the
-                                                     fifth clk_core edge after the clk_link edge that
-                                                     follows the transfer, or later, finds it free, and
-                                                     one that enters earlier is dropped. A clk_link edge
-                                                     in the resolution window of the first synchronizer
-                                                     flop makes it the sixth. Counted from the transfer
-                                                     this is the sixth or seventh clk_core edge, with the
+full                                                 report crossing FIFO. The buffer reads the next report
+                                                     for the crossing FIFO at the first clk_core edge,
+                                                     from the third after the clk_link edge that follows
+                                                     the transfer, at which no report enters. A report
+                                                     that enters at the second edge after that read, or
+                                                     later, finds the place free, and one that enters
+                                                     earlier is dropped. With no report entering, this
+                                                     is the fifth edge. A clk_link edge in the resolution
+                                                     window of the first synchronizer flop makes it the
+                                                     sixth. Counted from the transfer the earliest edge
+                                                     is the sixth or seventh clk_core edge, with the
                                                      phase of the clocks, so of two status requests in a
                                                      row either report, or neither, can be dropped
 status request and a counted event at the snapshot   the event is counted in the next interval and shows in
@@ -223,8 +227,10 @@ pkt_ready is low. pkt_ready falls asynchronously with rst_core_n, so no packet i
 first clk_link edge following the fall. Packets that were accepted before and have not taken effect are
 discarded. The report buffer, the counters, the stream table and every context are cleared. Reports in the
 crossing FIFO that have not reached the output stage are discarded. A report already in the output stage
-is kept: rpt_valid stays high and the report is sent in full. The sweep takes 256 clk_core cycles after
-the core's synchronizer releases, and the link sees pkt_ready rise within 5 clk_link cycles after it.
+is kept: rpt_valid stays high and the report is sent in full. The sweep ends at the 256th clk_core edge
+after the core's synchronizer releases, which is the second clk_core edge after rst_core_n rises (the third
+when the rise falls in the first flop's resolution window), and the link sees pkt_ready rise within 5
+clk_link cycles after the sweep ends.
 After the sweep, the lanes are admitted from the next common burst start (section 1.7 of the
 specification).
 

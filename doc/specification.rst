@@ -53,7 +53,8 @@ against the earliest lane. This is the *burst contract*. Inside it no bin is hel
 The stream table holds one entry per 64 contexts, so entry ``e`` covers tags ``64e`` to ``64e+63``. The
 entry of a bin is tag[11:6]. A stream of 2^k bins occupies 2^(k-6) entries, and each entry holds its own
 floor. The stream's first tag follows from the entry's length field, because bursts start at a multiple
-of their length.
+of their length. Every entry of a stream must hold the stream's length. Where the entries of one stream
+differ, the neighbours of the bins at the ends of its bursts are free.
 
 1.3 Combining and the metric
 ----------------------------
@@ -161,8 +162,12 @@ After a load or an update the energy shift becomes ``eshift = floor(log2(E))`` w
 ``E = sum over antennas of rnd14(h.i)^2 + rnd14(h.q)^2`` of the new estimates, or 0 if ``E`` is 0.
 When ``n'`` is 0 the estimate-valid bit is cleared, so every packet starts in acquisition. Estimates and
 the energy shift are then kept but not used. The low-power revision of release 1.7 writes them as zero
-instead, whenever the estimate-valid bit that it writes is 0 (section 5.10); no output changes. A bin of a disabled entry is combined and its metric serves
-as a neighbour, but it is never a hit, and neither its context nor the entry's floor changes.
+instead, whenever the estimate-valid bit that it writes is 0 (section 5.10); no output changes.
+
+A bin of a disabled entry is combined and its metric serves as a neighbour, but it is never a hit, and
+neither its context nor the entry's floor changes. It writes no context back and its run writes no floor
+back, so it takes no table-port edge and counts toward no table-port hold, and a clear of its tag can be
+captured from the bin's cycle 14 on (section 2.1).
 
 1.7 Alignment and issue
 -----------------------
@@ -303,7 +308,9 @@ The sequencer holds the issue for one cycle, and counts the hold, in two cases:
 * **bank collision**: the bin issued 13 cycles earlier went to the same bank, so its write would be
   captured in the cycle of this read;
 * **table port**: the bin starts a run and two floor write-backs that no stream write dropped are waiting
-  for the stream table's port.
+  for the stream table's port. A run start that would be issued at edge ``n`` is held when two such
+  write-backs remain uncaptured after ``n``, which counts one produced at ``n`` itself and leaves out one
+  that the table captures at ``n``.
 
 A floor write-back is produced 10 cycles after its run's last bin was issued and is written in the first
 cycle in which the table's port does not capture a run's read. Inside the burst contract neither hold
