@@ -70,7 +70,7 @@ before the previous floor write-back                      still being written ba
 the kit's fakeram7_256x256 model ORs writes, the 64x256   own models of both macros              every bench run
 model is empty
 partners of bins ignored after the sweep stay in the      all lanes reopen together at the next  bench ``mismatch``
-FIFOs                                                     common burst start
+FIFOs                                                     common entry start (release 1.8)
 the core's copy of the link reset must not cut a report   asserted and released on clk_core      bench ``resets_report``
 drain mid-cycle
 port registers on gated leaves are skewed                 port registers on ungated leaves       sign-off clocks,
@@ -95,8 +95,9 @@ S1   one floor per stream cannot judge a       serious  the squared metric is sh
      confirmed on noise                                 unsquared energy sum
 S2   lanes are never brought back into step,   serious  after the sweep, a mismatch or an          bench ``mismatch``
      and matching tags can join different               overflow, all eight FIFOs are flushed and
-     symbols                                            all lanes reopen together at a burst start
-                                                        after eight cycles without a start
+     symbols                                            all lanes reopen together at an entry start
+                                                        after eight cycles without a start (release
+                                                        1.8; a burst start before)
 S3   a core reset withdraws an offered report  serious  rpt_valid is cleared by the link reset     bench
                                                                                                    ``resets_report``
                                                         only; the output stage finishes its report

@@ -156,9 +156,16 @@ release 1.2 behaviour)                               each at the first edge that
 two packets to the same entry or tag                 applied in order, the later one wins
 bank collision (outside the burst contract)          the aligner holds its heads one cycle, counts a hold;
                                                      both neighbours of the held bin's gap are edge bins
+a bin of a tag whose previous bin is still between   the aligner holds its heads until the previous bin
+issue and write-back (outside the burst contract,    was issued 14 cycles earlier, 13 holds for a bin
+release 1.8)                                         issued in the next cycle, each counted; the bin then
+                                                     reads the context that the previous bin wrote back,
+                                                     and both neighbours of the gap are edge bins
 table port full (outside the burst contract)         as a bank collision
 tag mismatch among the eight heads                   counted once; all eight FIFOs are flushed and the
-                                                     lanes are blocked until the next common burst start
+                                                     lanes are blocked until the next common entry start
+                                                     after eight quiet edges (section 1.7 of the
+                                                     specification)
 bin at a full FIFO (overflow)                        counted once; the bin is discarded, all FIFOs are
                                                      flushed and the lanes blocked as for a mismatch; a FIFO
                                                      that holds 16 bins is full even when its head is issued
@@ -196,9 +203,9 @@ report (changed in release 1.4)                      second request's snapshot e
                                                      counts it
 status request and a core reset                      the core reset wins and clears the counters. A
                                                      request gives a report only if its report has reached
-                                                     the link's output stage when the reset is asserted;
-                                                     that report is sent and carries its interval from
-                                                     before the reset
+                                                     the link's output stage by the first clk_link edge
+                                                     after the fall (section 5.2); that report is sent
+                                                     and carries its interval from before the reset
 status request and a link reset alone (release 1.4   a request still in the packet crossing FIFO is
 wording)                                             discarded and takes no snapshot; a report in the
                                                      report crossing FIFO or the output stage is discarded
@@ -225,21 +232,29 @@ and 80 ns in ``shift``. A shorter pulse has no defined outcome.
 While rst_core_n is low, and until the clear sweep after it has ended, the antenna lanes are ignored and
 pkt_ready is low. pkt_ready falls asynchronously with rst_core_n, so no packet is accepted at or after the
 first clk_link edge following the fall. Packets that were accepted before and have not taken effect are
-discarded. The report buffer, the counters, the stream table and every context are cleared. Reports in the
-crossing FIFO that have not reached the output stage are discarded. A report already in the output stage
-is kept: rpt_valid stays high and the report is sent in full. The sweep ends at the 256th clk_core edge
-after the core's synchronizer releases, which is the second clk_core edge after rst_core_n rises (the third
-when the rise falls in the first flop's resolution window), and the link sees pkt_ready rise within 5
-clk_link cycles after the sweep ends.
-After the sweep, the lanes are admitted from the next common burst start (section 1.7 of the
-specification).
+discarded. The report buffer, the counters, the stream table and every context are cleared. The link side
+takes no report from the crossing FIFO at or after the second clk_link edge following the fall (the third
+when the fall lies in the resolution window of the far copy's last flop, specification section 4.2). A
+report already in the output stage at the fall, or loaded into it at the first clk_link edge following the
+fall, is kept: rpt_valid stays high and the report is sent in full. At most one report from before the
+reset is sent, and every other report in the crossing FIFO is discarded (changed in release 1.8). The
+sweep ends at the 256th clk_core edge after the core's synchronizer releases, which is the second clk_core
+edge after rst_core_n rises (the third when the rise falls in the first flop's resolution window), and the
+link sees pkt_ready rise within 5 clk_link cycles after the sweep ends.
+After the sweep, the lanes are admitted from the next common entry start (a tag that is a multiple of 64)
+after eight quiet edges (section 1.7 of the specification, changed in release 1.8).
 
 5.3 Link reset alone
 --------------------
 
 While rst_link_n is low, pkt_ready and rpt_valid are low. Both fall asynchronously with rst_link_n. The
 packets in the crossing FIFO and the reports in the crossing FIFO and in the output stage are discarded.
-Reports still in the report buffer are kept and are sent after the reset. Packets that had already left the
+The core takes no packet from the crossing FIFO and moves no report into it at or after the second
+clk_core edge following the fall (the third when the fall lies in the resolution window of the far
+copy's last flop). A packet that it takes at the first edge takes effect, and a report that it moves at
+the first edge is discarded with the crossing FIFO (changed in release 1.8). Reports still in the report buffer are kept and are
+sent after the reset. At most five reports are lost: the four that the crossing FIFO holds, a report
+moved at the first edge among them, and the one in the output stage. Packets that had already left the
 crossing FIFO take effect. Traffic on the antenna lanes goes on, and the core keeps detecting.
 
 5.4 Both resets

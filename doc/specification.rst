@@ -174,15 +174,23 @@ captured from the bin's cycle 14 on (section 2.1).
 
 Each lane writes its admitted bins into its own FIFO of 16 bins. When all eight FIFOs hold a bin and the
 eight head tags are equal, the heads are issued together as one bin, unless the sequencer holds the issue
-for one cycle (section 2.3). A lane's bin is a *start bin* when the lane had no valid bin in the previous
-cycle or the tag is not one more (modulo 4096) than the previous one.
+(section 2.3). A lane's bin is a *start bin* when its tag is a multiple of 64, which makes it the first bin
+of a stream table entry, when the lane had no valid bin in the previous cycle, or when the tag is not one
+more (modulo 4096) than the previous one (changed in release 1.8). Every burst start is a start bin,
+also when the burst follows the previous one in tag order without a gap.
 
 After the clear sweep, a tag mismatch among eight heads, or a bin arriving at a full FIFO (overflow), the
-aligner flushes all eight FIFOs and blocks every lane. Once eight consecutive cycles, counted from the
-flush or from the end of the sweep, have passed in which no lane presented a start bin, each lane is admitted again from its next start bin. Bins presented while
-blocked are discarded. Mismatches and overflows are counted. Under the burst contract this reopens all
-lanes at the same burst, because the lanes' starts lie within 8 cycles of each other and bursts are at
-least 64 bins long.
+aligner flushes all eight FIFOs and blocks every lane. Let ``F`` be the FIFO-input edge (section 2.2) at
+which the FIFOs are flushed or the sweep ends. The lanes are admitted after eight quiet edges in a row, at
+which no lane presents a start bin. The first candidates are the edges ``F + 1`` to ``F + 8``, so a start
+bin at ``F + 9`` is the first one that can be admitted, and a start bin at any edge of the count starts it
+again. After the eighth quiet edge each lane is admitted from its next start bin. Bins presented while
+blocked are discarded. Mismatches and overflows are counted.
+
+Under the burst contract this reopens all lanes at the same tag, the first tag of an entry, because the
+lanes' start bins lie within 8 edges of each other and entries are 64 bins long. The lanes are open again
+at most 73 edges after ``F``, inside a burst of a longer stream as well. The entry's run is then whole, and
+the first admitted bin has no left neighbour (section 1.5).
 
 1.8 Link side
 -------------
@@ -303,10 +311,13 @@ count of quiet cycles are judged at the FIFO input, on edges ``a + 3``.
 2.3 Holds
 ---------
 
-The sequencer holds the issue for one cycle, and counts the hold, in two cases:
+The sequencer holds the issue for one cycle, and counts the hold, in three cases:
 
 * **bank collision**: the bin issued 13 cycles earlier went to the same bank, so its write would be
   captured in the cycle of this read;
+* **context in flight** (release 1.8): a bin with the head's tag was issued 1 to 12 cycles earlier, so
+  its write-back is still to come. The head is held in each such cycle and then once more as a bank
+  collision, so it is issued 14 cycles after that bin and reads the context that the bin wrote back;
 * **table port**: the bin starts a run and two floor write-backs that no stream write dropped are waiting
   for the stream table's port. A run start that would be issued at edge ``n`` is held when two such
   write-backs remain uncaptured after ``n``, which counts one produced at ``n`` itself and leaves out one
@@ -316,9 +327,11 @@ A floor write-back is produced 10 cycles after its run's last bin was issued and
 cycle in which the table's port does not capture a run's read. Inside the burst contract neither hold
 occurs: consecutive bins alternate banks and at most two runs start within any 64 cycles. A burst that
 breaks the contract, for example one cut short by an FFT engine, can cause one collision hold at the next
-burst. These two are the only holds (changed in release 1.2): stream writes never hold the issue, so under
-the burst contract the hold counter stays at zero also while stream writes arrive at the link's full
-packet rate.
+burst. A burst cut after ``c`` bins of a stream (``c`` from 1 to 12) and followed at once by a burst of the
+same tags holds the issue for ``14 - c`` cycles, which overflows a FIFO (section 1.7) when its lane runs
+more than ``2 + c`` edges ahead of the latest lane. These three are the only holds: stream writes never
+hold the issue (changed in release 1.2), so under the burst contract the hold counter stays at zero also
+while stream writes arrive at the link's full packet rate.
 
 A floor write-back produced at edge ``P`` is captured by the table at the first edge after ``P`` that
 captures no run read. A run start issued at edge ``b`` has its table read captured at ``b + 1`` and takes
@@ -438,15 +451,22 @@ released through a two-stage reset synchronizer in its domain. Most registers ar
 the synchronizer's output, and datapath registers qualified by a valid bit are not reset. With test_mode
 at 1 the synchronizer outputs follow the reset ports.
 
-Each reset also has a copy in the other domain. The copy that clears the far side of the asynchronous FIFOs
-is asserted and released on the far domain's clock. pkt_ready and rpt_valid come from flip-flops with an
+Each reset also has a copy in the other domain, which blocks and clears the far side of both asynchronous
+FIFOs (changed in release 1.8). The near synchronizer's output clears two flops of the far clock
+asynchronously, and a third far flop retimes them, so the copy is asserted at the first far edge after
+the reset port falls and released at the third far edge after the near synchronizer releases. From the
+second far edge after the fall the far side takes no entry from a FIFO and writes none into it, and at
+that edge its pointers and pointer synchronizers are cleared. The near side clears its pointers at its
+first edge after the fall, and a cleared pointer needs two far edges to pass the pointer synchronizer, so
+the far side is blocked before it can see one. A fall inside the resolution window of the third flop
+moves each far edge named here one later. pkt_ready and rpt_valid come from flip-flops with an
 asynchronous clear outside the scan chains, cleared by a copy that is asserted asynchronously with the
 reset port and released on clk_link. pkt_ready is cleared by either reset, rpt_valid only by the link
 reset. The consequences at the ports are given in the interface description.
 
 Each reset must be held low for at least 8 cycles of the slower clock of the mode (12.8 ns in ``func``,
-80 ns in ``shift``). That covers the far domain's three-stage path (two synchronizer stages and the
-clear) with margin for the phase between the clocks.
+80 ns in ``shift``). That covers the far copy's assertion and the clear at the next far edge, and the
+near domain's synchronizer, with margin for the phase between the clocks.
 
 5. Physical plan
 ================
