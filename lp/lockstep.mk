@@ -10,21 +10,26 @@
 LOCKSTEP_BUILD   := build/lp/lockstep
 LOCKSTEP_TESTS   := lp/lockstep
 LOCKSTEP_WRAPPER := $(LOCKSTEP_TESTS)/saida_pdet_lockstep.sv
-LOCKSTEP_CHECK   := $(LOCKSTEP_TESTS)/context_read_check.sv
+LOCKSTEP_CHECK   := $(LOCKSTEP_TESTS)/context_read_check.sv $(LOCKSTEP_TESTS)/crossing_block_check.sv
 LOCKSTEP_RENAME  := python3 $(LOCKSTEP_TESTS)/rename_modules.py
 LOCKSTEP_RUNS    := python3 $(LOCKSTEP_TESTS)/lockstep_runs.py
 
-# The release 1.2 and 1.4 patches, the bench correction of release 1.5 and the
-# scenario tests of release 1.7
+# The release 1.2 and 1.4 patches, the bench correction of release 1.5, the
+# scenario tests of release 1.7 and the fixes of release 1.8, which both RTLs
+# carry
 LOCKSTEP_REFERENCE_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch \
-                              $(wildcard lp/tb.patch)
+                              $(wildcard lp/tb.patch lp/rtl_fix.patch lp/tb_fix.patch)
 LOCKSTEP_CANDIDATE_PATCHES := $(LOCKSTEP_REFERENCE_PATCHES) $(wildcard lp/rtl.patch)
 LOCKSTEP_FAULT_PATCHES     := $(LOCKSTEP_CANDIDATE_PATCHES) tests/cases/lockstep_delay.patch
 
 # The release 1.6 RTL patch, which keeps stale estimates
 LOCKSTEP_STALE_PATCHES     := $(LOCKSTEP_REFERENCE_PATCHES) tests/cases/lockstep_stale_estimates.patch
 
-.PHONY: lp-lockstep lp-lockstep-fault lp-lockstep-stale-fault FORCE
+# Both RTLs as release 1.7 has them, without the fixes of release 1.8
+LOCKSTEP_UNFIXED_REFERENCE_PATCHES := $(filter-out lp/rtl_fix.patch,$(LOCKSTEP_REFERENCE_PATCHES))
+LOCKSTEP_UNFIXED_CANDIDATE_PATCHES := $(filter-out lp/rtl_fix.patch,$(LOCKSTEP_CANDIDATE_PATCHES))
+
+.PHONY: lp-lockstep lp-lockstep-fault lp-lockstep-stale-fault lp-lockstep-crossing-fault FORCE
 
 include tools/lockstep.mk
 
@@ -68,6 +73,18 @@ $(LOCKSTEP_BUILD)/fault/sources.md5: FORCE
 $(LOCKSTEP_BUILD)/stale/sources.md5: FORCE
 	$(call lockstep_stamp,$(LOCKSTEP_INPUTS) $(LOCKSTEP_STALE_PATCHES))
 
+$(LOCKSTEP_BUILD)/unfixed_reference/sources.md5: FORCE
+	$(call lockstep_stamp,$(LOCKSTEP_INPUTS) $(LOCKSTEP_UNFIXED_REFERENCE_PATCHES))
+
+$(LOCKSTEP_BUILD)/unfixed_candidate/sources.md5: FORCE
+	$(call lockstep_stamp,$(LOCKSTEP_INPUTS) $(LOCKSTEP_UNFIXED_CANDIDATE_PATCHES))
+
+$(LOCKSTEP_BUILD)/unfixed_reference/renamed.done: $(LOCKSTEP_BUILD)/unfixed_reference/sources.md5
+	$(call lockstep_copy,$(@D),$(LOCKSTEP_UNFIXED_REFERENCE_PATCHES),_ref)
+
+$(LOCKSTEP_BUILD)/unfixed_candidate/renamed.done: $(LOCKSTEP_BUILD)/unfixed_candidate/sources.md5
+	$(call lockstep_copy,$(@D),$(LOCKSTEP_UNFIXED_CANDIDATE_PATCHES),_lp)
+
 $(LOCKSTEP_BUILD)/reference/renamed.done: $(LOCKSTEP_BUILD)/reference/sources.md5
 	$(call lockstep_copy,$(@D),$(LOCKSTEP_REFERENCE_PATCHES),_ref)
 
@@ -109,7 +126,7 @@ endef
 # read checked wherever one was requested. The trained run must print its
 # share of stale contexts.
 
-LOCKSTEP_DESIGN    := speed/design.json
+LOCKSTEP_DESIGN    := lp/design.json
 LOCKSTEP_PERIOD    := 0.909
 LOCKSTEP_SEEDS     := 1 2 3 4 5 6 7 8 9 10 11 12
 LOCKSTEP_SCENARIOS := idle trained
@@ -208,3 +225,26 @@ lp-lockstep-stale-fault: $(LOCKSTEP_REFERENCE)/renamed.done $(LOCKSTEP_STALE)/re
 	$(call lockstep_blind,one_pair,/\.read_select .*u_bank_pair_7\./,1,checked and [0-9]* in flight)
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Far sides during a reset
+# ------------------------------------------------------------------------------
+# Release 1.7's pair, both without the fixes of release 1.8, asserts each far
+# copy of a reset two far edges after the fall. Each seed below must take an
+# entry on a far side at the second edge with every output equal: seed 3 on
+# the core side of the packet FIFO, 15 on the core side of the report FIFO
+# and 37 on its link side (7 of seeds 1 to 48 take one).
+
+LOCKSTEP_UNFIXED       := $(LOCKSTEP_BUILD)/unfixed_candidate
+LOCKSTEP_UNFIXED_SEEDS := 3 15 37
+
+lp-lockstep-crossing-fault: $(LOCKSTEP_REFERENCE)/renamed.done $(LOCKSTEP_BUILD)/unfixed_reference/renamed.done $(LOCKSTEP_UNFIXED)/renamed.done
+	ls $(LOCKSTEP_REFERENCE)/tb/cells/*.sv $(LOCKSTEP_REFERENCE)/tb/macros/*.sv \
+	    $(LOCKSTEP_BUILD)/unfixed_reference/renamed/*.sv $(LOCKSTEP_UNFIXED)/renamed/*.sv $(LOCKSTEP_CHECK) \
+	    $(LOCKSTEP_WRAPPER) > $(LOCKSTEP_UNFIXED)/random.f
+	printf '%s\n' $(LOCKSTEP_REFERENCE)/tb/stimulus_pkg.sv $(LOCKSTEP_TESTS)/lockstep_random_tb.sv >> $(LOCKSTEP_UNFIXED)/random.f
+	cp $(LOCKSTEP_UNFIXED)/random.f $(LOCKSTEP_UNFIXED)/locked.f
+	@rm -rf $(LOCKSTEP_UNFIXED)/runs
+	$(call LOCKSTEP_RUN,$(LOCKSTEP_UNFIXED)) --seeds $(LOCKSTEP_UNFIXED_SEEDS) --only \
+	    $(foreach seed,$(LOCKSTEP_UNFIXED_SEEDS),random_$(shell printf '%02d' $(seed))) --expect-crossing \
+	    --title lp-lockstep-crossing-fault

@@ -14,9 +14,10 @@ LP_CONFIG  := signoff/saida_pdet_lp.toml
 LP_SDC     := constraints/saida_pdet_func.sdc
 
 # The release 1.2 and 1.4 patches, the bench correction of release 1.5, the
-# bench's power scenarios and the revision's own RTL patch
+# bench's power scenarios, the revision's own RTL patch, and the fixes of
+# release 1.8 to the RTL and the bench
 LP_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch \
-              $(wildcard lp/tb.patch lp/rtl.patch)
+              $(wildcard lp/tb.patch lp/rtl.patch lp/rtl_fix.patch lp/tb_fix.patch)
 
 .PHONY: lp-sources lp-synth lp-place lp-cts lp-route lp-gds lp-bench lp-clock-means
 

@@ -155,7 +155,7 @@ reason = "bits 4:0 of a packet are reserved in every opcode and ignored, so thei
 scheme = "reset"
 from   = ["rst_core_n", "rst_link_n", "*u_core_reset_sync.*", "*u_link_reset_sync.*"]
 modes  = ["func"]
-reason = "each reset port is asserted at once and released through two flops of the clock that it clears, and the copies that clear the far side of the FIFOs take the released reset through two flops of the other clock"
+reason = "each reset port is asserted at once and released through two flops of the clock that it clears; the copies that clear the far side of the FIFOs take the synchronized reset on the clear pins of two flops of the other clock, retimed by a third, so they are asserted and released on that clock"
 
 # With test_mode high the synchronizers are bypassed, and the tester holds both
 # resets released for the whole shift.

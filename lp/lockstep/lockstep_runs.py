@@ -17,6 +17,9 @@ SUMMARY = re.compile(r'lockstep: compared at (\d+) clk_core and (\d+) clk_link e
 READS = re.compile(r'lockstep: (\d+) context reads checked of (\d+) requested, (\d+) with stale estimates')
 DIFFERENCE = re.compile(r'lockstep: (\S+) differs at ([\d.]+) ns: reference (\S+), candidate (\S+)')
 INVARIANT = re.compile(r'invariant: (.*)')
+CROSSING = re.compile(r'crossing: (.*)')
+FAR_SIDES = re.compile(r'lockstep: far sides checked over (\d+) core and (\d+) link resets, (\d+) blocked edges, '
+                       r'(\d+) entries taken')
 FIGURE = re.compile(r'^FIGURE (\w+) (\S+)$', re.M)
 STARTED = re.compile(r'^test (\w+) seed \d+ core period ([\d.]+) ns', re.M)
 
@@ -32,6 +35,7 @@ class Run:
         self.reason = ''
         self.found = {}
         self.reads = None
+        self.far_sides = None
 
 
 def locked_runs(design, command, period, work):
@@ -72,6 +76,8 @@ def read_figures(run, text):
     run.found = dict(FIGURE.findall(text))
     reads = READS.search(text)
     run.reads = (int(reads[1]), int(reads[2]), int(reads[3])) if reads else None
+    far_sides = FAR_SIDES.search(text)
+    run.far_sides = tuple(int(far_sides[i]) for i in range(1, 5)) if far_sides else None
 
 
 def judge(run, status, period, timeout):
@@ -87,7 +93,10 @@ def judge(run, status, period, timeout):
         return f'{difference[1]} differs at {difference[2]} ns: reference {difference[3]}, candidate {difference[4]}'
     if invariant:
         return invariant[1]
-    if not summary or not run.reads:
+    crossing = CROSSING.search(text)
+    if crossing:
+        return crossing[1]
+    if not summary or not run.reads or not run.far_sides:
         return 'no lockstep summary, so the lockstep wrapper was not the design or the run was cut short'
     if int(summary[3]) > 0:
         return f'{summary[3]} mismatches'
@@ -145,6 +154,30 @@ def judge_invariant_fault(run, status, period, timeout):
     return ''
 
 
+def judge_crossing_fault(run, status, timeout):
+    """A fault run passes when a far side takes an entry during a reset while every output matches."""
+    text = run.log.read_text(errors='replace')
+    read_figures(run, text)
+    summary = SUMMARY.search(text)
+    difference = DIFFERENCE.search(text)
+    crossing = CROSSING.search(text)
+    if status is None:
+        return f'no end after {timeout} s'
+    if difference:
+        return f'{difference[1]} differs at {difference[2]} ns, so the outputs do not match'
+    if not crossing:
+        return 'no far side took an entry during a reset'
+    if not summary or not run.far_sides:
+        return 'no lockstep summary, so the run was cut short'
+    if int(summary[3]) > 0:
+        return f'{summary[3]} mismatches'
+    if run.far_sides[3] == 0:
+        return 'a crossing error was printed, but the summary counts no entry taken'
+    if status == 0:
+        return 'the run passed although a far side took an entry'
+    return ''
+
+
 def judge_fault(run, status, port, timeout):
     """A fault run passes when the lockstep fails and its first difference is at the given port."""
     text = run.log.read_text(errors='replace')
@@ -178,6 +211,8 @@ def main():
     parser.add_argument('--expect-port', help='the runs must fail, first at this port')
     parser.add_argument('--expect-invariant', action='store_true',
                         help='the runs must fail on the context invariant alone')
+    parser.add_argument('--expect-crossing', action='store_true',
+                        help='the runs must fail on a far side that takes an entry during a reset')
     parser.add_argument('--title', default='lp-lockstep')
     args = parser.parse_args()
 
@@ -204,11 +239,15 @@ def main():
             run.reason = judge_fault(run, status, args.expect_port, args.timeout)
         elif args.expect_invariant:
             run.reason = judge_invariant_fault(run, status, args.period, args.timeout)
+        elif args.expect_crossing:
+            run.reason = judge_crossing_fault(run, status, args.timeout)
         else:
             run.reason = judge(run, status, args.period, args.timeout)
         shown = ''.join(f', {name} {run.found[name]}' for name in run.figures if name in run.found)
         if run.reads:
             shown = f', {run.reads[0]} context reads checked' + shown
+        if run.far_sides:
+            shown += f', {run.far_sides[0]}+{run.far_sides[1]} resets at the far sides'
         if run.reason:
             failed += 1
             print(f'FAIL  {run.name} ({run.seconds:.0f} s{shown}): {run.reason}, see {run.log}')
@@ -220,14 +259,21 @@ def main():
             invariant = INVARIANT.search(run.log.read_text(errors='replace'))
             print(f'PASS  {run.name} ({run.seconds:.0f} s{shown}): the invariant fails with the outputs equal, '
                   f'as it must, first: {invariant[1]}')
+        elif args.expect_crossing:
+            crossing = CROSSING.search(run.log.read_text(errors='replace'))
+            print(f'PASS  {run.name} ({run.seconds:.0f} s): a far side takes an entry with the outputs equal, '
+                  f'as it must, first: {crossing[1]}')
         else:
             print(f'PASS  {run.name} ({run.seconds:.0f} s{shown})')
 
     checked = sum(run.reads[0] for run in runs if run.reads)
+    resets = sum(run.far_sides[0] + run.far_sides[1] for run in runs if run.far_sides)
+    blocked = sum(run.far_sides[2] for run in runs if run.far_sides)
     figures_shown = ''.join(f', {name} {run.found[name]} ({run.tests[0]})' for run in runs for name in run.figures
                             if name in run.found)
     print(f'{args.title}: {len(runs)} runs, {len(runs) - failed} passed, {failed} failed, '
-          f'{checked} context reads checked{figures_shown}, {time.time() - start:.0f} s on {args.jobs} jobs')
+          f'{checked} context reads checked, {resets} resets with {blocked} blocked far-side edges checked'
+          f'{figures_shown}, {time.time() - start:.0f} s on {args.jobs} jobs')
     sys.exit(1 if failed else 0)
 
 

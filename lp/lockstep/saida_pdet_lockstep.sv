@@ -202,6 +202,40 @@ module saida_pdet (
     .read_data    (u_candidate.u_context_engine.u_bank_pair_7.read_data)
   );
 
+  // ---------------------------------------------------------------------------
+  // Far sides of the crossing FIFOs
+  // ---------------------------------------------------------------------------
+
+  // The link side of the report FIFO and the packet FIFO during a core reset,
+  // the core side of both during a link reset
+  crossing_block_check #(.NAME("report FIFO link side")) u_report_link_check (
+    .clk       (clk_link),
+    .own_rst_n (rst_link_n),
+    .far_rst_n (rst_core_n),
+    .take      (u_candidate.u_report_fifo.pop)
+  );
+
+  crossing_block_check #(.NAME("packet FIFO link side")) u_packet_link_check (
+    .clk       (clk_link),
+    .own_rst_n (rst_link_n),
+    .far_rst_n (rst_core_n),
+    .take      (u_candidate.u_packet_fifo.push)
+  );
+
+  crossing_block_check #(.NAME("report FIFO core side")) u_report_core_check (
+    .clk       (clk_core),
+    .own_rst_n (rst_core_n),
+    .far_rst_n (rst_link_n),
+    .take      (u_candidate.u_report_fifo.push)
+  );
+
+  crossing_block_check #(.NAME("packet FIFO core side")) u_packet_core_check (
+    .clk       (clk_core),
+    .own_rst_n (rst_core_n),
+    .far_rst_n (rst_link_n),
+    .take      (u_candidate.u_packet_fifo.pop)
+  );
+
   final begin
     longint requested;
     longint checked;
@@ -231,6 +265,12 @@ module saida_pdet (
              mismatches);
     $display("lockstep: %0d context reads checked of %0d requested, %0d with stale estimates", checked, requested,
              stale);
+    $display("lockstep: far sides checked over %0d core and %0d link resets, %0d blocked edges, %0d entries taken",
+             u_report_link_check.resets, u_report_core_check.resets,
+             u_report_link_check.blocked + u_packet_link_check.blocked + u_report_core_check.blocked
+             + u_packet_core_check.blocked,
+             u_report_link_check.taken + u_packet_link_check.taken + u_report_core_check.taken
+             + u_packet_core_check.taken);
   end
 
 endmodule
