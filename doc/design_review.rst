@@ -95,9 +95,9 @@ S1   one floor per stream cannot judge a       serious  the squared metric is sh
      confirmed on noise                                 unsquared energy sum
 S2   lanes are never brought back into step,   serious  after the sweep, a mismatch or an          bench ``mismatch``
      and matching tags can join different               overflow, all eight FIFOs are flushed and
-     symbols                                            all lanes reopen together at an entry start
-                                                        after eight cycles without a start (release
-                                                        1.8; a burst start before)
+     symbols                                            all lanes reopen together at an entry
+                                                        start after eight cycles without a start
+                                                        (release 1.8; a burst start before)
 S3   a core reset withdraws an offered report  serious  rpt_valid is cleared by the link reset     bench
                                                                                                    ``resets_report``
                                                         only; the output stage finishes its report
@@ -486,3 +486,37 @@ needed, limited by the comparators (1.69 mW), because               taken, since
 the rule leaves out the buses and register data that                stop the buses                       make power-trained
 follow the words                                                                                         (run r21)
 ========================================================= ========= ==================================== ==========================
+
+14. Release 1.8: faults of the release 1.4 RTL found in simulation
+------------------------------------------------------------------
+
+Three faults of the RTL that every release from 1.0 to 1.7 carries were found by simulating cases that the
+plan and the specification allow, not by a review of the plan. They are listed in the following table,
+each with the fix of release 1.8 and the test that fails before it and passes after it.
+
+========================================================= ========= ==================================== ==========================
+Case                                                      Severity  Fix                                  Covered by
+========================================================= ========= ==================================== ==========================
+after the sweep or a flush, bursts that follow each other serious   a bin whose tag is a multiple of 64  bench ``reopen``,
+in tag order have no start bin, so the lanes are never              is a start bin, so the lanes reopen  ``reopen_streams``,
+admitted again: a 4096-bin stream gave no issued bin 9000           at the next common entry start after ``reopen_mismatch``
+cycles after a core reset                                           eight quiet edges (specification,
+                                                                    section 1.7)
+a bin whose tag was issued 1 to 12 cycles earlier reads   serious   the issue is held while a bin of the bench ``in_flight``
+the context before that bin's write-back: a burst cut               head's tag is between issue and
+after 1 to 12 bins and followed at once by the full burst           write-back, each cycle counted as a
+confirmed one tone twice and lost an update                         hold (specification, section 2.3)
+the far copy of a reset alone was asserted two far edges  serious   the far copy clears two flops of the bench ``reset_status``,
+after the fall, so the far side took entries that the               far clock at once and a third        make lp-lockstep and
+reset discards and, with a later copy than the pointer,             retimes them: asserted at the first  lp-lockstep-crossing-fault
+an old entry at a cleared pointer                                   far edge, blocking from the second
+                                                                    (specification, section 4.2)
+the bench let four reports through after a core reset and serious   the budgets are the interface's      bench ``resets_report``,
+six be lost at a link reset, so no bench run could fail             figures (section 5)                  ``resets_crossing``
+on the third fault
+========================================================= ========= ==================================== ==========================
+
+The third fix cannot block the far side at the fall itself: a flop of the far clock must take the reset
+before the far side's handshake and pointers act on it, or a fall near an edge could leave a report half
+loaded. The interface therefore allows the far side one edge after the fall and states the edges, and
+the bench's budgets follow it.

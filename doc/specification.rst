@@ -989,3 +989,37 @@ The same zero words also stop the bank write and read buses, whose 7.96 mW on th
 words that they carry, and the stage registers' data, so the lever is taken and measured on the revision's
 layout. There the trained scenario draws 88.41 mW, 16.79 mW below release 1.4, and the workload 88.60 mW
 (run r21).
+
+5.11 Functional fixes of the revision (release 1.8)
+---------------------------------------------------
+
+Release 1.8 is the low-power revision of release 1.7 with three fixes of the RTL that every earlier
+release carries. They change the outcome only of traffic outside the burst contract, of the first entry
+after a flush or the clear sweep, and of a reset of one domain alone. The faults and the sections that now
+state the behaviour are listed in the following table.
+
+=============================================== ================================================ =======
+Fault of releases 1.0 to 1.7                    Fix                                              Section
+=============================================== ================================================ =======
+bursts that follow each other in tag order are  a bin whose tag is a multiple of 64 is a start   1.7
+never admitted after the sweep or a flush       bin
+a bin issued 1 to 12 cycles after a bin of its  the issue is held until that bin was issued 14   2.3
+tag reads the context before its write-back     cycles earlier, each held cycle counted
+the far side of a crossing FIFO runs on for     the far copy of the reset is asserted at the     4.2
+two or three far edges after the other          first far edge after the fall and blocks the
+domain's reset falls, and can take an old entry far side from the second
+at a cleared pointer
+=============================================== ================================================ =======
+
+The fixes add no pipeline stage, so read to write-back stays 14 cycles. The hold compares the head's tag
+with the tags of the twelve bins that are between issue and write-back, the comparison that a clear already
+makes for its own tag, and each far copy gains one flop. Under the burst contract the hold never occurs,
+and the only change is that the lanes reopen at the next entry start, at most 73 edges after a flush,
+where releases 1.0 to 1.7 waited for a gap between bursts.
+
+The revision is laid out again from synthesis with release 1.7's flow settings, trims and spare stage
+(run r22), in the same slot with the same abstract. The RTL patch is ``lp/rtl_fix.patch`` after
+``lp/rtl.patch``, and the bench patch ``lp/tb_fix.patch`` adds a test of each fault and sets the reset
+budgets to the figures of the interface description (section 5). The lockstep run compares the
+revision's RTL with the release 1.4 RTL, both with the fixes, and checks at every edge of each far side
+that nothing is taken or written from the second edge after the other domain's reset falls.
