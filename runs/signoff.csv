@@ -37,19 +37,19 @@ saida_pdet_lp,bench_bins_per_kcycle,1000
 saida_pdet_lp,bench_cycles,23998
 saida_pdet_lp,bench_cycles_per_bin,1
 saida_pdet_lp,burst_throughput_per_kcycle,1000
-saida_pdet_lp,cell_area_um2,10360.2
+saida_pdet_lp,cell_area_um2,10602.9
 saida_pdet_lp,core_area_um2,107057
 saida_pdet_lp,die_area_um2,110787
-saida_pdet_lp,excepted_endpoints,830
+saida_pdet_lp,excepted_endpoints,834
 saida_pdet_lp,exceptions,18
-saida_pdet_lp,hold_slack_ns,0.01381
+saida_pdet_lp,hold_slack_ns,0.013453
 saida_pdet_lp,max_delays_ns,10.909
 saida_pdet_lp,period_ns,0.909
-saida_pdet_lp,power_mw,88.7845
-saida_pdet_lp,setup_slack_ns,0.046385
-saida_pdet_lp,synth_cells,50606
-saida_pdet_lp,timed_endpoints,70197
-saida_pdet_lp,wire_length_um,974698
+saida_pdet_lp,power_mw,88.8475
+saida_pdet_lp,setup_slack_ns,0.032375
+saida_pdet_lp,synth_cells,51205
+saida_pdet_lp,timed_endpoints,70247
+saida_pdet_lp,wire_length_um,991021
 saida_pdet_metal,bench_bins_per_kcycle,1000
 saida_pdet_metal,bench_cycles,23998
 saida_pdet_metal,bench_cycles_per_bin,1
