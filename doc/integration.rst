@@ -489,3 +489,38 @@ spares and routes are those of release 1.3's layout, but its RTL change can be m
 revision's spares. The revision's chains are those of its own layout, and the spare flops stand outside
 them, as in release 1.3.
 
+
+13. Release 1.8: functional fixes of the revision
+=================================================
+
+Release 1.8 updates the low-power revision in place with three fixes of the RTL that every earlier release
+carries (specification, section 5.11). Inside the burst contract software sees release 1.7's block, with
+one difference: after a tag mismatch, an overflow or the clear sweep the lanes reopen at the next entry
+start, at most 73 clk_core cycles after the flush, also when the FFT engines send their bursts with no gap.
+Earlier releases stayed blind until a gap between bursts. Outside the contract, a bin that follows a bin
+of its tag within 12 cycles is held until that bin's write-back, and each held cycle counts as a hold. A
+reset of one domain alone blocks the far side of both crossing FIFOs from the second far clock edge after
+the fall, so after a core reset at most one report from before it is sent, and a link reset loses at most
+five (interface, section 5).
+
+What changes for a chip team between release 1.7 and release 1.8 is listed in the following table.
+
+=============================== ==========================================================================
+Item                            Release 1.8 against release 1.7
+=============================== ==========================================================================
+saida_pdet.lef                  the same, byte for byte, and release 1.4's (make lp-lef-compare)
+saida_pdet.gds                  a layout of its own: new placement and routing, the same trims and 55
+                                spare groups
+saida_pdet.v, saida_pdet.spef   a netlist and parasitics of their own, with the spares
+saida_pdet_MODE_CORNER.lib      new arcs and latencies at the same period
+saida_pdet_func.sdc, shift      the product's budgets, with reference registers of the new layout
+mean register arrivals          within 3.8 ps of release 1.4's at SS, TT and FF (release 1.7: 1.7 ps)
+power, workload                 88.85 mW (release 1.7: 88.60 mW)
+power, trained scenario         88.66 mW (release 1.7: 88.41 mW)
+power budget at idle            11.05 mW without the macro adders (release 1.7: 10.79 mW)
+=============================== ==========================================================================
+
+The worst slacks at sign-off are +32.4 ps for setup at SS and +13.5 ps for hold at FF in both modes, and
+the port registers lie within 16.3 ps of their means. A metal-only fix of release 1.8 follows section 12
+on the release 1.8 database, whose spares stand at places of its own (every logic cell within 28.0 um of
+a group).

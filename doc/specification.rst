@@ -311,7 +311,7 @@ count of quiet cycles are judged at the FIFO input, on edges ``a + 3``.
 2.3 Holds
 ---------
 
-The sequencer holds the issue for one cycle, and counts the hold, in three cases:
+The sequencer holds the issue, one cycle at a time and each cycle counted as a hold, in three cases:
 
 * **bank collision**: the bin issued 13 cycles earlier went to the same bank, so its write would be
   captured in the cycle of this read;
@@ -324,14 +324,15 @@ The sequencer holds the issue for one cycle, and counts the hold, in three cases
   that the table captures at ``n``.
 
 A floor write-back is produced 10 cycles after its run's last bin was issued and is written in the first
-cycle in which the table's port does not capture a run's read. Inside the burst contract neither hold
-occurs: consecutive bins alternate banks and at most two runs start within any 64 cycles. A burst that
+cycle in which the table's port does not capture a run's read. Inside the burst contract no hold occurs:
+consecutive bins alternate banks, a tag comes again only after its whole stream of at least 64 bins, and
+at most two runs start within any 64 cycles. A burst that
 breaks the contract, for example one cut short by an FFT engine, can cause one collision hold at the next
 burst. A burst cut after ``c`` bins of a stream (``c`` from 1 to 12) and followed at once by a burst of the
-same tags holds the issue for ``14 - c`` cycles, which overflows a FIFO (section 1.7) when its lane runs
-more than ``2 + c`` edges ahead of the latest lane. These three are the only holds: stream writes never
-hold the issue (changed in release 1.2), so under the burst contract the hold counter stays at zero also
-while stream writes arrive at the link's full packet rate.
+same tags holds the issue for ``14 - c`` cycles. The earliest lane's FIFO then holds the lanes' skew and
+the held cycles behind its head, so with skewed lanes a long hold can overflow it (section 1.7). These
+three are the only holds: stream writes never hold the issue (changed in release 1.2), so under the burst
+contract the hold counter stays at zero also while stream writes arrive at the link's full packet rate.
 
 A floor write-back produced at edge ``P`` is captured by the table at the first edge after ``P`` that
 captures no run read. A run start issued at edge ``b`` has its table read captured at ``b + 1`` and takes
