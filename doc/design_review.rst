@@ -520,3 +520,34 @@ The third fix cannot block the far side at the fall itself: a flop of the far cl
 before the far side's handshake and pointers act on it, or a fall near an edge could leave a report half
 loaded. The interface therefore allows the far side one edge after the fall and states the edges, and
 the bench's budgets follow it.
+
+The changed sections of the specification and the interface were then read by one reviewer against the
+requirements, with no run and without the RTL or the bench, working admission with skew, the new hold
+against the other holds, clears and overflow, and each reset at both crossings. The reviewer found the
+three rules sound and the documents wrong or open in the places listed in the following table, each now
+stated once.
+
+========================================================= ========= ==================================== ==========================
+Case                                                      Severity  Fix                                  Covered by
+========================================================= ========= ==================================== ==========================
+a stream's first tag admitted after a flush, or held      serious   section 1.7 and the meeting table    bench ``in_flight``,
+after a cut burst, was said to have no left neighbour,              keep the edge store as the first     ``reopen_mismatch``
+while section 1.5 gives it the edge store, so a tone                tag's left neighbour
+could be a peak in one reading and not in the other
+a status request taken from the packet FIFO at the first  serious   the meeting table's row follows      not tested: the bench
+clk_core edge after a link reset takes effect by section            section 5.3                          leaves such a request
+5.3 but was discarded by the meeting table                                                               optional
+with the fall in the far flop's resolution window, a      minor     section 5.2 and the meeting table    bench reset budgets (no
+report taken at the first clk_link edge can be followed             state the window's edge              trial hits the window)
+by one loaded at the second, which the core-reset outcome
+did not allow for
+the context-in-flight hold overflows a FIFO first when    minor     section 2.3 gives the bound and the  not tested (``in_flight``
+the lanes are skewed by c + 1 edges or more, so 13 holds            held bin's fate                      runs at skew 0)
+is not always the outcome
+the interface readmitted at entry starts only, while      minor     the interface names the next start   bench ``reopen_mismatch``
+section 1.7 admits each lane at its next start bin, a gap           bin, an entry start under the
+start too                                                           contract
+ambiguous: a disabled bin's hold, the edge at which a     minor     each stated (specification 1.7 and   not tested apart
+report leaves the buffer at a link reset, a bin at the              2.3, interface 5.3)
+flush edge, a packet accepted just before a link reset
+========================================================= ========= ==================================== ==========================

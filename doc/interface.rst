@@ -159,13 +159,17 @@ bank collision (outside the burst contract)          the aligner holds its heads
 a bin of a tag whose previous bin is still between   the aligner holds its heads until the previous bin
 issue and write-back (outside the burst contract,    was issued 14 cycles earlier, 13 holds for a bin
 release 1.8)                                         issued in the next cycle, each counted; the bin then
-                                                     reads the context that the previous bin wrote back,
-                                                     and both neighbours of the gap are edge bins
+                                                     reads the context that the previous bin wrote back.
+                                                     The bins on either side of the gap are not each
+                                                     other's neighbours, and a stream's first tag still
+                                                     takes the edge store (section 1.5 of the
+                                                     specification). With skewed lanes the hold can
+                                                     overflow a FIFO first (section 2.3)
 table port full (outside the burst contract)         as a bank collision
 tag mismatch among the eight heads                   counted once; all eight FIFOs are flushed and the
-                                                     lanes are blocked until the next common entry start
-                                                     after eight quiet edges (section 1.7 of the
-                                                     specification)
+                                                     lanes are blocked until their next start bins after
+                                                     eight quiet edges, a common entry start under the
+                                                     burst contract (section 1.7 of the specification)
 bin at a full FIFO (overflow)                        counted once; the bin is discarded, all FIFOs are
                                                      flushed and the lanes blocked as for a mismatch; a FIFO
                                                      that holds 16 bins is full even when its head is issued
@@ -204,11 +208,15 @@ report (changed in release 1.4)                      second request's snapshot e
 status request and a core reset                      the core reset wins and clears the counters. A
                                                      request gives a report only if its report has reached
                                                      the link's output stage by the first clk_link edge
-                                                     after the fall (section 5.2); that report is sent
-                                                     and carries its interval from before the reset
-status request and a link reset alone (release 1.4   a request still in the packet crossing FIFO is
-wording)                                             discarded and takes no snapshot; a report in the
-                                                     report crossing FIFO or the output stage is discarded
+                                                     after the fall, or the second in the resolution
+                                                     window (section 5.2); that report is sent and
+                                                     carries its interval from before the reset
+status request and a link reset alone (changed in    a request that the core takes from the packet
+release 1.8)                                         crossing FIFO at the first clk_core edge after the
+                                                     fall, or the second in the resolution window, takes
+                                                     effect (section 5.3); one still in the FIFO after
+                                                     that is discarded and takes no snapshot; a report in
+                                                     the report crossing FIFO or the output stage is discarded
                                                      with its interval's counts, and the drop is not
                                                      counted. Software cannot tell the two apart, so the
                                                      first status report after a link reset covers an
@@ -237,24 +245,29 @@ takes no report from the crossing FIFO at or after the second clk_link edge foll
 when the fall lies in the resolution window of the far copy's last flop, specification section 4.2). A
 report already in the output stage at the fall, or loaded into it at the first clk_link edge following the
 fall, is kept: rpt_valid stays high and the report is sent in full. At most one report from before the
-reset is sent, and every other report in the crossing FIFO is discarded (changed in release 1.8). The
+reset is sent, and every other report in the crossing FIFO is discarded (changed in release 1.8). When the
+fall lies in the resolution window, a report loaded at the second edge is kept as well, so a report in the
+output stage at the fall that is taken at the first edge can be followed by one more. The
 sweep ends at the 256th clk_core edge after the core's synchronizer releases, which is the second clk_core
 edge after rst_core_n rises (the third when the rise falls in the first flop's resolution window), and the
 link sees pkt_ready rise within 5 clk_link cycles after the sweep ends.
-After the sweep, the lanes are admitted from the next common entry start (a tag that is a multiple of 64)
-after eight quiet edges (section 1.7 of the specification, changed in release 1.8).
+After the sweep, each lane is admitted from its next start bin after eight quiet edges, which under the
+burst contract is the next common entry start, a tag that is a multiple of 64 (section 1.7 of the
+specification, changed in release 1.8).
 
 5.3 Link reset alone
 --------------------
 
 While rst_link_n is low, pkt_ready and rpt_valid are low. Both fall asynchronously with rst_link_n. The
 packets in the crossing FIFO and the reports in the crossing FIFO and in the output stage are discarded.
-The core takes no packet from the crossing FIFO and moves no report into it at or after the second
+The core takes no packet from the crossing FIFO and writes no report into it at or after the second
 clk_core edge following the fall (the third when the fall lies in the resolution window of the far
-copy's last flop). A packet that it takes at the first edge takes effect, and a report that it moves at
-the first edge is discarded with the crossing FIFO (changed in release 1.8). Reports still in the report buffer are kept and are
-sent after the reset. At most five reports are lost: the four that the crossing FIFO holds, a report
-moved at the first edge among them, and the one in the output stage. Packets that had already left the
+copy's last flop). A packet that it takes at an earlier edge takes effect, and a report that it writes
+into the crossing FIFO at an earlier edge is discarded with it (changed in release 1.8). A report leaves
+the report buffer at the edge at which it is written into the crossing FIFO. Reports still in the report
+buffer are kept and are sent after the reset. At most five reports are lost: the four that the crossing
+FIFO holds, reports written at those edges among them, and the one in the output stage. A packet
+accepted at the last clk_link edge before the fall is discarded, and packets that had already left the
 crossing FIFO take effect. Traffic on the antenna lanes goes on, and the core keeps detecting.
 
 5.4 Both resets

@@ -185,12 +185,13 @@ which the FIFOs are flushed or the sweep ends. The lanes are admitted after eigh
 which no lane presents a start bin. The first candidates are the edges ``F + 1`` to ``F + 8``, so a start
 bin at ``F + 9`` is the first one that can be admitted, and a start bin at any edge of the count starts it
 again. After the eighth quiet edge each lane is admitted from its next start bin. Bins presented while
-blocked are discarded. Mismatches and overflows are counted.
+blocked are discarded, and so is a bin presented at ``F`` itself. Mismatches and overflows are counted.
 
 Under the burst contract this reopens all lanes at the same tag, the first tag of an entry, because the
 lanes' start bins lie within 8 edges of each other and entries are 64 bins long. The lanes are open again
-at most 73 edges after ``F``, inside a burst of a longer stream as well. The entry's run is then whole, and
-the first admitted bin has no left neighbour (section 1.5).
+at most 73 edges after ``F``, inside a burst of a longer stream as well. The entry's run is then whole. The
+first admitted bin has no left neighbour unless it is its stream's first tag, whose left neighbour is the
+edge store as always (section 1.5).
 
 1.8 Link side
 -------------
@@ -317,7 +318,8 @@ The sequencer holds the issue, one cycle at a time and each cycle counted as a h
   captured in the cycle of this read;
 * **context in flight** (release 1.8): a bin with the head's tag was issued 1 to 12 cycles earlier, so
   its write-back is still to come. The head is held in each such cycle and then once more as a bank
-  collision, so it is issued 14 cycles after that bin and reads the context that the bin wrote back;
+  collision, so it is issued 14 cycles after that bin and reads the context that the bin wrote back. The
+  hold applies also when the earlier bin belongs to a disabled entry, which writes nothing back;
 * **table port**: the bin starts a run and two floor write-backs that no stream write dropped are waiting
   for the stream table's port. A run start that would be issued at edge ``n`` is held when two such
   write-backs remain uncaptured after ``n``, which counts one produced at ``n`` itself and leaves out one
@@ -330,7 +332,10 @@ at most two runs start within any 64 cycles. A burst that
 breaks the contract, for example one cut short by an FFT engine, can cause one collision hold at the next
 burst. A burst cut after ``c`` bins of a stream (``c`` from 1 to 12) and followed at once by a burst of the
 same tags holds the issue for ``14 - c`` cycles. The earliest lane's FIFO then holds the lanes' skew and
-the held cycles behind its head, so with skewed lanes a long hold can overflow it (section 1.7). These
+the held cycles behind its head. With the lanes skewed by ``d`` edges it holds ``d + 1`` bins when the hold
+begins, so it overflows (section 1.7) during the hold when ``d`` is ``c + 2`` or more, and at the held
+bin's issue edge when ``d`` is ``c + 1``, where that bin is still issued. A hold at an overflow edge is
+counted, and a bin still held at the flush is discarded with the FIFOs. These
 three are the only holds: stream writes never hold the issue (changed in release 1.2), so under the burst
 contract the hold counter stays at zero also while stream writes arrive at the link's full packet rate.
 
@@ -1016,7 +1021,7 @@ The fixes add no pipeline stage, so read to write-back stays 14 cycles. The hold
 with the tags of the twelve bins that are between issue and write-back, the comparison that a clear already
 makes for its own tag, and each far copy gains one flop. Under the burst contract the hold never occurs,
 and the only change is that the lanes reopen at the next entry start, at most 73 edges after a flush,
-where releases 1.0 to 1.7 waited for a gap between bursts.
+where releases 1.0 to 1.7 waited for a gap or a break in tag order.
 
 The revision is laid out again from synthesis with release 1.7's flow settings, trims and spare stage
 (run r22), in the same slot with the same abstract. The RTL patch is ``lp/rtl_fix.patch`` after
