@@ -11,7 +11,8 @@ theirs. A record of each run stands beside this file, r12b in the record of r12,
 speed grade's attempts r19a and r19b in that of r19. Rows r19a to r19 are the speed grade at 0.833 ns, and
 rows r20a to r20f the attempts of the low-power revision and r20 its release, all in the record of r20.
 Rows r21a to r21d are the four attempts of release 1.7 (the route rows the flow's figures before the
-spares, r21d sign-off on the spare layout) and r21 its release, in the record of r21.
+spares, r21d sign-off on the spare layout) and r21 its release, in the record of r21. Row r22a is the one
+layout of release 1.8, signed off on the spare layout, and r22 its release, in the record of r22.
 
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
 Run   Commit       Stage      WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC      Cells     Area (um2)
@@ -50,4 +51,6 @@ r21b  trial        route      +29.7       0         +12.7     66 edges  0       
 r21c  trial        route      +32.1       0         +12.7     66 edges  0        61,409    not recorded
 r21d  f222c60      sign-off   +38.9       0         +12.2     66 edges  0        62,564    10,533
 r21   854ef5f      sign-off   +38.9       0         +12.2     66 edges  0        62,564    10,533
+r22a  4bb9ed4      sign-off   +32.4       0         +13.5     71 edges  0        63,384    10,603
+r22   4bb9ed4      sign-off   +32.4       0         +13.5     71 edges  0        63,384    10,603
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
