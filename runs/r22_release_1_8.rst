@@ -152,22 +152,22 @@ The workload is the revision's highest-power scenario, and sign-off's static dro
 ===================
 
 The release commit is 4bb9ed4. From a clean checkout of it with an empty build folder (and the lock
-beside it), ``make signoff`` started at 04:43 UTC and rebuilt the six layouts in about 25 minutes. It gave
-SIGNOFF PASS for ``saida_pdet`` (29 passed), ``saida_pdet_eco``, ``saida_pdet_spare``, ``saida_pdet_metal``
-and ``saida_pdet_speed`` (30 passed each, the record compared), the proof of the release 1.4 patch, the
-mask change list, CHECKS PASS and a passing scan shift on the ECO, spare, fixed, speed and low-power
-layouts (the spare check among the revision's checks, every logic cell within 28.0 um of a group), the
-lockstep run (26 of 26, 1,776,796 reads and 318 resets checked), the mean arrival comparison (within
-3.8 ps), the trained power comparison (88.66 mW, 16.55 mW below release 1.4's 105.20 mW) and the final DEFs
-c150dfeb, 074800d8, dde46d2c, 2599606b and 716129ca unchanged. The revision's final DEF of the clean build
-is d845d40a, byte for byte that of the working build of section 4. Its sign-off of ``saida_pdet_lp``, the last step of the runs lane, started at
-08:21 and had passed 17 of its checks at 08:45, when the work was handed in before the run ended, so the
-clean run has no final verdict; the revision's SIGNOFF PASS rests on section 4, on the same DEF
-(``runs/excerpts/r22_make_signoff.txt``). The commits after 4bb9ed4 change documents and the tools README
-only.
+beside it), ``make signoff`` passed in 15,507 s (4 h 18 min, 04:43 to 09:02 UTC), the layouts taking
+about 25 minutes. It gave SIGNOFF PASS for ``saida_pdet`` (29 passed), ``saida_pdet_eco``,
+``saida_pdet_spare``, ``saida_pdet_metal``, ``saida_pdet_speed`` and ``saida_pdet_lp`` (30 passed each, the
+record compared), the proof of the release 1.4 patch, the mask change list, CHECKS PASS and a passing scan
+shift on the ECO, spare, fixed, speed and low-power layouts (the spare check among the revision's checks,
+every logic cell within 28.0 um of a group), the lockstep run (26 of 26, 1,776,796 reads and 318 resets
+checked), the mean arrival comparison (within 3.8 ps), the trained power comparison (88.66 mW, 16.55 mW
+below release 1.4's 105.20 mW) and the final DEFs c150dfeb, 074800d8, dde46d2c, 2599606b and 716129ca
+unchanged. The revision's final DEF of the clean build is d845d40a, byte for byte that of the working build
+of section 4, and its sign-off there gives the same figures (``runs/excerpts/r22_make_signoff.txt``). The
+commits after 4bb9ed4 change documents and the tools README only. The run took 4 h 18 min against 2 h 30
+min in r21, because power runs, the hand-off and a CI run of this work shared the machine during its
+first hour.
 
-A second sign-off of the revision, started beside the clean run's own to save time, was stopped by the
-project's memory watch at 2 GB free after 14 minutes, as two sign-offs of this block side by side had
+A second sign-off of the revision, started beside the clean run's own to save time, was stopped by a
+memory watch at 2 GB free after 14 minutes, as two sign-offs of this block side by side had
 filled the machine in r19, and is not counted.
 
 7. Not checked
