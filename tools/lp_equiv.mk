@@ -10,7 +10,9 @@
 # either unit (run r20), so the lockstep run stands for the proof and this
 # target stays as the record of the attempt. From release 1.7 the updater
 # writes zero estimates where release 1.4 keeps them, so only the context
-# pipe can match its release 1.4 unit, and it is the one unit left here.
+# pipe can match its release 1.4 unit, and it is the one unit left here. The
+# release 1.4 unit is taken from the product's sources, which the fixes of
+# release 1.9 leave unchanged in that unit.
 
 LP_UNITS       := context_pipe
 LP_UNIT_BUILD  := $(LP_BUILD)/units
@@ -21,7 +23,7 @@ define lp_unit_proof
 	$(SYNTH) tools/synth.tcl $(1) $(3)/synth lp/unit.sdc $(2)/rtl/clock_gate.sv $(2)/rtl/$(1).sv > $(3)/synth.log 2>&1 \
 	    || { tail -n 20 $(3)/synth.log; exit 1; }
 	printf '{"top": "%s", "files": ["%s", "%s"], "clocks": [{"port": "clk"}]}\n' $(1) \
-	    $(METAL_SOURCES)/rtl/clock_gate.sv $(METAL_SOURCES)/rtl/$(1).sv > $(3)/release14.json
+	    $(PRODUCT_SOURCES)/rtl/clock_gate.sv $(PRODUCT_SOURCES)/rtl/$(1).sv > $(3)/release14.json
 	tclsh tools/equiv_job.tcl -design $(3)/release14.json -stages $(3)/synth/1_synth_stages -netlist $(3)/synth/1_synth.v \
 	    -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) -constant scan_en=0 -dir $(3)/proof
 	$(call equiv_run,$(3)/proof)
@@ -31,6 +33,6 @@ endef
 
 lp-equiv-units: $(addprefix lp-equiv-unit-,$(LP_UNITS))
 
-lp-equiv-unit-%: $(LP_SOURCES)/applied $(METAL_SOURCES)/applied
+lp-equiv-unit-%: $(LP_SOURCES)/applied $(PRODUCT_SOURCES)/applied
 	$(call lp_unit_proof,$*,$(LP_SOURCES),$(LP_UNIT_BUILD)/$*)
 	$(call equiv_judge,$(LP_UNIT_BUILD)/$*/proof,the revision's $*)
