@@ -1,30 +1,30 @@
 {
   "top": "saida_pdet",
   "files": [
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/reset_sync_sync.sv",
-    "rtl/clock_gate.sv",
-    "rtl/context_bank.sv",
-    "rtl/table_ram.sv",
-    "rtl/async_fifo.sv",
-    "rtl/lane_input.sv",
-    "rtl/lane_aligner.sv",
-    "rtl/bank_pair.sv",
-    "rtl/context_sequencer.sv",
-    "rtl/combiner.sv",
-    "rtl/context_pipe.sv",
-    "rtl/edge_store.sv",
-    "rtl/detector.sv",
-    "rtl/estimate_updater.sv",
-    "rtl/stream_table.sv",
-    "rtl/context_engine.sv",
-    "rtl/status_counters.sv",
-    "rtl/report_queue.sv",
-    "rtl/packet_decoder.sv",
-    "rtl/link_rx.sv",
-    "rtl/link_tx.sv",
-    "rtl/saida_pdet.sv"
+    "build/src/rtl/sync_2ff.sv",
+    "build/src/rtl/reset_sync.sv",
+    "build/src/rtl/reset_sync_sync.sv",
+    "build/src/rtl/clock_gate.sv",
+    "build/src/rtl/context_bank.sv",
+    "build/src/rtl/table_ram.sv",
+    "build/src/rtl/async_fifo.sv",
+    "build/src/rtl/lane_input.sv",
+    "build/src/rtl/lane_aligner.sv",
+    "build/src/rtl/bank_pair.sv",
+    "build/src/rtl/context_sequencer.sv",
+    "build/src/rtl/combiner.sv",
+    "build/src/rtl/context_pipe.sv",
+    "build/src/rtl/edge_store.sv",
+    "build/src/rtl/detector.sv",
+    "build/src/rtl/estimate_updater.sv",
+    "build/src/rtl/stream_table.sv",
+    "build/src/rtl/context_engine.sv",
+    "build/src/rtl/status_counters.sv",
+    "build/src/rtl/report_queue.sv",
+    "build/src/rtl/packet_decoder.sv",
+    "build/src/rtl/link_rx.sv",
+    "build/src/rtl/link_tx.sv",
+    "build/src/rtl/saida_pdet.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,9 +54,9 @@
   "bench": {
     "top": "saida_pdet_tb",
     "files": [
-      "tb/reference_model.sv",
-      "tb/stimulus_pkg.sv",
-      "tb/saida_pdet_tb.sv"
+      "build/src/tb/reference_model.sv",
+      "build/src/tb/stimulus_pkg.sv",
+      "build/src/tb/saida_pdet_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -64,21 +64,21 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=skew,mismatch +seed=2",
-      "+test=clears +seed=4",
+      "+test=skew,mismatch,reopen_mismatch +seed=2",
+      "+test=clears,intervals +seed=4",
       "+test=cut +seed=5",
-      "+test=boundary,offset +seed=6",
-      "+test=report_full +seed=8",
-      "+test=config +seed=9",
-      "+test=random +seed=10",
-      "+test=resets_packet,resets_report +seed=11",
-      "+test=meetings +seed=13",
-      "+test=saturation +seed=14",
-      "+test=resets_crossing +seed=15"
+      "+test=boundary,offset,in_flight +seed=6",
+      "+test=report_full,write_skew,reopen +seed=8",
+      "+test=config,write_timing +seed=9",
+      "+test=random,dropped_hold,reopen_streams +seed=10",
+      "+test=resets_packet,resets_report,reset_status +seed=11",
+      "+test=meetings,write_meetings +seed=13",
+      "+test=saturation,behind_drop +seed=14",
+      "+test=resets_crossing,reset_request +seed=15"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/reference_model.sv",
+  "model": "build/src/tb/reference_model.sv",
   "macros": [
     "fakeram7_256x256",
     "fakeram7_64x256"

@@ -18,7 +18,7 @@ LOCKSTEP_RUNS    := python3 $(LOCKSTEP_TESTS)/lockstep_runs.py
 # scenario tests of release 1.7 and the fixes of release 1.8, which both RTLs
 # carry
 LOCKSTEP_REFERENCE_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch \
-                              $(wildcard lp/tb.patch lp/rtl_fix.patch lp/tb_fix.patch)
+                              $(wildcard lp/tb.patch fix/rtl.patch lp/tb_fix.patch)
 LOCKSTEP_CANDIDATE_PATCHES := $(LOCKSTEP_REFERENCE_PATCHES) $(wildcard lp/rtl.patch)
 LOCKSTEP_FAULT_PATCHES     := $(LOCKSTEP_CANDIDATE_PATCHES) tests/cases/lockstep_delay.patch
 
@@ -26,8 +26,8 @@ LOCKSTEP_FAULT_PATCHES     := $(LOCKSTEP_CANDIDATE_PATCHES) tests/cases/lockstep
 LOCKSTEP_STALE_PATCHES     := $(LOCKSTEP_REFERENCE_PATCHES) tests/cases/lockstep_stale_estimates.patch
 
 # Both RTLs as release 1.7 has them, without the fixes of release 1.8
-LOCKSTEP_UNFIXED_REFERENCE_PATCHES := $(filter-out lp/rtl_fix.patch,$(LOCKSTEP_REFERENCE_PATCHES))
-LOCKSTEP_UNFIXED_CANDIDATE_PATCHES := $(filter-out lp/rtl_fix.patch,$(LOCKSTEP_CANDIDATE_PATCHES))
+LOCKSTEP_UNFIXED_REFERENCE_PATCHES := $(filter-out fix/rtl.patch,$(LOCKSTEP_REFERENCE_PATCHES))
+LOCKSTEP_UNFIXED_CANDIDATE_PATCHES := $(filter-out fix/rtl.patch,$(LOCKSTEP_CANDIDATE_PATCHES))
 
 .PHONY: lp-lockstep lp-lockstep-fault lp-lockstep-stale-fault lp-lockstep-crossing-fault FORCE
 

@@ -64,17 +64,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=skew,mismatch +seed=2",
+      "+test=skew,mismatch,reopen_mismatch +seed=2",
       "+test=clears,intervals +seed=4",
       "+test=cut +seed=5",
-      "+test=boundary,offset +seed=6",
-      "+test=report_full,write_skew +seed=8",
+      "+test=boundary,offset,in_flight +seed=6",
+      "+test=report_full,write_skew,reopen +seed=8",
       "+test=config,write_timing +seed=9",
-      "+test=random,dropped_hold +seed=10",
-      "+test=resets_packet,resets_report +seed=11",
+      "+test=random,dropped_hold,reopen_streams +seed=10",
+      "+test=resets_packet,resets_report,reset_status +seed=11",
       "+test=meetings,write_meetings +seed=13",
       "+test=saturation,behind_drop +seed=14",
-      "+test=resets_crossing +seed=15"
+      "+test=resets_crossing,reset_request +seed=15"
     ]
   },
   "spec": "doc/specification.rst",
