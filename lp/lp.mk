@@ -17,7 +17,7 @@ LP_SDC     := constraints/saida_pdet_func.sdc
 # bench's power scenarios, the revision's own RTL patch, and the fixes of
 # release 1.8 to the RTL and the bench
 LP_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch \
-              $(wildcard lp/tb.patch lp/rtl.patch lp/rtl_fix.patch lp/tb_fix.patch)
+              $(wildcard lp/tb.patch lp/rtl.patch fix/rtl.patch lp/tb_fix.patch)
 
 .PHONY: lp-sources lp-synth lp-place lp-cts lp-route lp-gds lp-bench lp-clock-means
 
@@ -86,14 +86,13 @@ lp-bench: $(LP_SOURCES)/applied
 # Checks and scan shift on the revision's layout
 # ------------------------------------------------------------------------------
 # The project's own checks, with every read to write-back held to exactly 14
-# cycles, and the mean register arrivals compared with release 1.4's.
+# cycles, and the mean register arrivals compared with release 1.4's (fix/fix.mk
+# names its clock report).
 
 LP_RMW_SPAN      := 14
-LP_ARRIVAL_LIMIT := 10
-METAL_CLOCK_LOG  := $(METAL_BUILD)/checks/clock-tree.log
 LP_CLOCK_LOG     := $(LP_BUILD)/checks/clock-tree.log
 
-.PHONY: lp-checks lp-scan-check lp-arrivals lp-arrival-faults
+.PHONY: lp-checks lp-scan-check lp-arrivals
 
 lp-checks: $(LP_SOURCES)/applied
 	$(MAKE) checks FLOW_STAGES=0 DESIGN_JSON=$(LP_DESIGN) BLOCK_BUILD=$(LP_FINAL) CHECKS_BUILD=$(LP_BUILD)/checks \
@@ -101,22 +100,16 @@ lp-checks: $(LP_SOURCES)/applied
 
 lp-scan-check: lp-spare-scan-check
 
-# Both clock reports come from the checks of each layout (make metal-checks,
-# make lp-checks).
+# The revision's clock report comes from its checks (make lp-checks).
 lp-arrivals:
-	@test -f $(METAL_CLOCK_LOG) || { echo "FAIL $(METAL_CLOCK_LOG) is missing: run make metal-checks"; exit 1; }
 	@test -f $(LP_CLOCK_LOG) || { echo "FAIL $(LP_CLOCK_LOG) is missing: run make lp-checks"; exit 1; }
-	python3 scripts/compare_arrivals.py $(METAL_CLOCK_LOG) $(LP_CLOCK_LOG) --limit-ps $(LP_ARRIVAL_LIMIT)
-
-lp-arrival-faults:
-	@test -f $(METAL_CLOCK_LOG) || { echo "FAIL $(METAL_CLOCK_LOG) is missing: run make metal-checks"; exit 1; }
-	bash tests/cases/arrival_faults.sh $(METAL_CLOCK_LOG)
+	python3 scripts/compare_arrivals.py $(RELEASE14_CLOCK_MEANS) $(LP_CLOCK_LOG) --limit-ps $(ARRIVAL_LIMIT)
 
 # ------------------------------------------------------------------------------
 # Power profile and bounds
 # ------------------------------------------------------------------------------
 # A power-only sign-off run on a routed layout, its instances grouped by role
-# and unit, and each lever bounded from the release 1.4 profile. The profile
+# and unit, and each lever bounded from the product's profile. The profile
 # of the revision's own layout comes from its sign-off run.
 
 LP_PROFILE      := $(LP_BUILD)/profile
@@ -137,12 +130,12 @@ endef
 
 .PHONY: lp-profile lp-profile-revision lp-profile-faults
 
-lp-profile: $(METAL_LAYOUT)/6_final.v $(METAL_SOURCES)/applied
-	signoff run $(METAL_CONFIG) --only power --out $(LP_PROFILE)/release14/signoff
-	$(call power_profile,$(LP_PROFILE)/release14/signoff,$(METAL_LAYOUT)/6_final.v,$(LP_PROFILE)/release14)
-	python3 lp/power_bounds.py --summary $(LP_PROFILE)/release14/summary.json \
-	    --table $(LP_PROFILE)/release14/instances.tsv --lef $(PROFILE_LEFS) --target-mw $(LP_RECOVER_MW) \
-	    --out $(LP_PROFILE)/release14/bounds.json
+lp-profile: $(PRODUCT_FINAL)/6_final.v $(PRODUCT_SOURCES)/applied
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(LP_PROFILE)/product/signoff
+	$(call power_profile,$(LP_PROFILE)/product/signoff,$(PRODUCT_FINAL)/6_final.v,$(LP_PROFILE)/product)
+	python3 lp/power_bounds.py --summary $(LP_PROFILE)/product/summary.json \
+	    --table $(LP_PROFILE)/product/instances.tsv --lef $(PROFILE_LEFS) --target-mw $(LP_RECOVER_MW) \
+	    --out $(LP_PROFILE)/product/bounds.json
 
 lp-profile-revision: $(LP_FINAL)/6_final.v
 	@test -f $(SIGNOFF_OUT)/saida_pdet_lp/report.json || { echo "FAIL run the revision's sign-off first"; exit 1; }
@@ -150,15 +143,15 @@ lp-profile-revision: $(LP_FINAL)/6_final.v
 
 # Bad inputs that the profile and the bounds must reject
 lp-profile-faults:
-	bash tests/cases/profile_faults.sh $(LP_PROFILE)/release14/signoff $(METAL_LAYOUT)/6_final.v \
-	    $(LP_PROFILE)/release14 "$(PROFILE_LEFS) $(PROFILE_MACROS)"
+	bash tests/cases/profile_faults.sh $(LP_PROFILE)/product/signoff $(PRODUCT_FINAL)/6_final.v \
+	    $(LP_PROFILE)/product "$(PROFILE_LEFS) $(PROFILE_MACROS)"
 
 # ------------------------------------------------------------------------------
 # Hand-off of the revision's layout
 # ------------------------------------------------------------------------------
 # The hand-off rules of flow/flow.mk on the revision's final views. The SoC
-# takes the revision in the product's slot, so its abstract must be release
-# 1.4's byte for byte.
+# takes the revision in the product's slot, so its abstract must be the
+# product's byte for byte.
 
 LP_FINAL_VIEWS := $(addprefix $(LP_FINAL)/6_final.,odb def v gds)
 LP_HANDOFF     := $(LP_BUILD)/handoff
@@ -175,9 +168,9 @@ lp-handoff-check: $(LP_FINAL_VIEWS)
 	    SDC_FUNC=$(LP_SDC) HANDOFF_CONFIG=$(LP_CONFIG) HANDOFF_BUILD=$(LP_HANDOFF) HANDOFF_SIGNOFF=$(LP_SIGNOFF)
 
 lp-lef-compare:
-	@test -f $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef || { echo "FAIL run make metal-handoff first"; exit 1; }
+	@test -f $(PRODUCT_HANDOFF)/$(DESIGN_TOP).lef || { echo "FAIL run make final-handoff first"; exit 1; }
 	@test -f $(LP_HANDOFF)/$(DESIGN_TOP).lef || { echo "FAIL run make lp-handoff first"; exit 1; }
-	python3 scripts/handoff/compare_lef.py $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef $(LP_HANDOFF)/$(DESIGN_TOP).lef \
+	python3 scripts/handoff/compare_lef.py $(PRODUCT_HANDOFF)/$(DESIGN_TOP).lef $(LP_HANDOFF)/$(DESIGN_TOP).lef \
 	    --top $(DESIGN_TOP)
 
 # The revision's final DEF is listed beside the five that must not change

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# power_compare.py -- the revision's scenario power against release 1.4's
+# power_compare.py -- the revision's scenario power against the product's
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -39,7 +39,7 @@ def scenario_power(path, scenario):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--revision', required=True, help="report.json of the revision's power run")
-    parser.add_argument('--reference', required=True, help="report.json of release 1.4's power run")
+    parser.add_argument('--reference', required=True, help="report.json of the product's power run")
     parser.add_argument('--scenario', required=True)
     parser.add_argument('--below-mw', type=float, required=True)
     parser.add_argument('--revision-def', required=True)
@@ -62,10 +62,10 @@ def main():
     print(f'FIGURE power_{args.scenario}_revision_mw {revision:.2f}')
     print(f'FIGURE power_{args.scenario}_saving_mw {saving:.2f}')
     if saving < args.below_mw:
-        print(f'FAIL  {args.scenario}: the revision draws {revision:.2f} mW, {saving:.2f} mW below release 1.4\'s '
+        print(f'FAIL  {args.scenario}: the revision draws {revision:.2f} mW, {saving:.2f} mW below the product\'s '
               f'{reference:.2f} mW, less than {args.below_mw:.1f} mW')
         return 1
-    print(f'PASS  {args.scenario}: the revision draws {revision:.2f} mW, {saving:.2f} mW below release 1.4\'s '
+    print(f'PASS  {args.scenario}: the revision draws {revision:.2f} mW, {saving:.2f} mW below the product\'s '
           f'{reference:.2f} mW (at least {args.below_mw:.1f} mW)')
     return 0
 

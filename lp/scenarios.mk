@@ -2,36 +2,36 @@
 # scenarios.mk -- power by scenario on three layouts
 # ------------------------------------------------------------------------------
 # Included by lp/lp.mk. Sign-off's power check alone, once for each scenario
-# of signoff/scenarios/ on release 1.4, the speed grade and the revision, each
+# of signoff/scenarios/ on the product, the speed grade and the revision, each
 # run with its own output folder, then the static IR drop at each layout's
-# highest-power scenario. Release 1.4 and the speed grade take the revision's
+# highest-power scenario. The product and the speed grade take the revision's
 # bench, which adds the idle and trained tests, through a copy of their design
 # description; the revision's own already holds it.
 
 SCENARIOS        := idle workload trained
-SCENARIO_LAYOUTS := release14 speed revision
+SCENARIO_LAYOUTS := product speed revision
 SCENARIO_BUILD   := build/scenarios
 SCENARIO_OUT     := $(SIGNOFF_OUT)/scenarios
 SCENARIO_JOBS    := 3
 SCENARIO_IR_PCT  := 3.0
 
-scenario_config_release14 := $(METAL_CONFIG) -D design=$(SCENARIO_BUILD)/release14.json
+scenario_config_product   := $(SIGNOFF_CONFIG) -D design=$(SCENARIO_BUILD)/product.json
 scenario_config_speed     := $(SPEED_CONFIG) -D design=$(SCENARIO_BUILD)/speed.json
 scenario_config_revision  := $(LP_CONFIG)
 
 # Release 1.6's layout, for the profile before any change of release 1.7: its
 # final views copied from a build of its own commit into build/lp/release16
-# (SCENARIO_LAYOUTS="release14 speed release16").
+# (SCENARIO_LAYOUTS="product speed release16").
 scenario_config_release16 := $(LP_CONFIG) -D build=$(LP_BUILD)/release16 -D final=$(LP_BUILD)/release16
-scenario_final_release14  := $(METAL_LAYOUT)
+scenario_final_product    := $(PRODUCT_FINAL)
 scenario_final_release16  := $(LP_BUILD)/release16
 scenario_final_speed      := $(SPEED_LAYOUT)
 scenario_final_revision   := $(LP_FINAL)
 
 .PHONY: power-scenarios power-scenario-runs power-scenario-ir power-trained power-trained-faults
 
-$(SCENARIO_BUILD)/release14.json: $(METAL_DESIGN) $(LP_SOURCES)/applied lp/scenario_design.py
-	python3 lp/scenario_design.py --design $(METAL_DESIGN) --bench $(LP_SOURCES)/tb --out $@
+$(SCENARIO_BUILD)/product.json: design.json $(PRODUCT_SOURCES)/applied $(LP_SOURCES)/applied lp/scenario_design.py
+	python3 lp/scenario_design.py --design design.json --bench $(LP_SOURCES)/tb --out $@
 
 $(SCENARIO_BUILD)/speed.json: $(SPEED_DESIGN) $(LP_SOURCES)/applied lp/scenario_design.py
 	python3 lp/scenario_design.py --design $(SPEED_DESIGN) --bench $(LP_SOURCES)/tb --out $@
@@ -46,7 +46,7 @@ SCENARIO_RUNS := $(foreach layout,$(SCENARIO_LAYOUTS),$(foreach scenario,$(SCENA
 
 .PHONY: $(addprefix scenario-,$(SCENARIO_RUNS))
 
-$(addprefix scenario-,$(SCENARIO_RUNS)): scenario-%: $(SCENARIO_BUILD)/release14.json $(SCENARIO_BUILD)/speed.json
+$(addprefix scenario-,$(SCENARIO_RUNS)): scenario-%: $(SCENARIO_BUILD)/product.json $(SCENARIO_BUILD)/speed.json
 	@mkdir -p $(SCENARIO_OUT)
 	-signoff run $(scenario_config_$(firstword $(subst _, ,$*))) \
 	    -D power_scenario=signoff/scenarios/$(lastword $(subst _, ,$*)).toml \
@@ -88,34 +88,35 @@ power-scenarios:
 # ------------------------------------------------------------------------------
 # Trained scenario in the sign-off
 # ------------------------------------------------------------------------------
-# The revision must draw at least LP_TRAINED_BELOW_MW less than release 1.4 on
-# the trained scenario. Both runs go into make signoff.
+# The revision must draw at least LP_TRAINED_BELOW_MW less than the product on
+# the trained scenario. Both runs go into make signoff. Release 1.4, the
+# reference of releases 1.7 and 1.8, drew 105.20 mW there (runs r21, r22).
 
 LP_TRAINED_BELOW_MW := 2.8
 
-power-trained: $(SCENARIO_BUILD)/release14.json
+power-trained: $(SCENARIO_BUILD)/product.json
 	@mkdir -p $(SCENARIO_OUT)
-	signoff run $(scenario_config_release14) -D power_scenario=signoff/scenarios/trained.toml \
-	    --only power --out $(SCENARIO_OUT)/release14_trained > $(SCENARIO_OUT)/release14_trained.log 2>&1 || \
-	    { tail -n 5 $(SCENARIO_OUT)/release14_trained.log; exit 1; }
+	signoff run $(scenario_config_product) -D power_scenario=signoff/scenarios/trained.toml \
+	    --only power --out $(SCENARIO_OUT)/product_trained > $(SCENARIO_OUT)/product_trained.log 2>&1 || \
+	    { tail -n 5 $(SCENARIO_OUT)/product_trained.log; exit 1; }
 	signoff run $(scenario_config_revision) -D power_scenario=signoff/scenarios/trained.toml \
 	    --only power --out $(SCENARIO_OUT)/revision_trained > $(SCENARIO_OUT)/revision_trained.log 2>&1 || \
 	    { tail -n 5 $(SCENARIO_OUT)/revision_trained.log; exit 1; }
 	python3 lp/power_compare.py --scenario trained --below-mw $(LP_TRAINED_BELOW_MW) \
 	    --revision $(SCENARIO_OUT)/revision_trained/report.json --revision-def $(LP_FINAL)/6_final.def \
-	    --reference $(SCENARIO_OUT)/release14_trained/report.json --reference-def $(METAL_LAYOUT)/6_final.def
+	    --reference $(SCENARIO_OUT)/product_trained/report.json --reference-def $(PRODUCT_FINAL)/6_final.def
 
 # The comparison must fail on the reference against itself, on a run of
 # another scenario, on a report of another layout and on a report without
 # its power check.
 power-trained-faults:
-	bash tests/cases/power_compare_faults.sh $(SCENARIO_OUT)/release14_trained/report.json \
-	    $(METAL_LAYOUT)/6_final.def $(SCENARIO_OUT)/revision_trained/report.json $(LP_FINAL)/6_final.def
+	bash tests/cases/power_compare_faults.sh $(SCENARIO_OUT)/product_trained/report.json \
+	    $(PRODUCT_FINAL)/6_final.def $(SCENARIO_OUT)/revision_trained/report.json $(LP_FINAL)/6_final.def
 
 # ------------------------------------------------------------------------------
 # Trained profile and the lever's bound
 # ------------------------------------------------------------------------------
-# The trained runs of release 1.4 and of a revision layout, their instances by
+# The trained runs of the product and of a revision layout, their instances by
 # role and unit, and the bound of clearing stale estimates from the revision's
 # profile (architecture rule: the eleven stage groups' whole clock power,
 # scaled by the share of bins whose word and the word before both lack a
@@ -128,7 +129,7 @@ PROFILE_LAYOUT   ?= revision
 .PHONY: power-scenario-profile stale-bound
 
 power-scenario-profile:
-	$(call power_profile,$(SCENARIO_OUT)/release14_trained,$(METAL_LAYOUT)/6_final.v,$(SCENARIO_PROFILE)/release14_trained)
+	$(call power_profile,$(SCENARIO_OUT)/product_trained,$(PRODUCT_FINAL)/6_final.v,$(SCENARIO_PROFILE)/product_trained)
 	$(call power_profile,$(SCENARIO_OUT)/$(PROFILE_LAYOUT)_trained,$(scenario_final_$(PROFILE_LAYOUT))/6_final.v,$(SCENARIO_PROFILE)/$(PROFILE_LAYOUT)_trained)
 
 stale-bound:
@@ -139,7 +140,7 @@ stale-bound:
 	    --power $(SCENARIO_OUT)/$(PROFILE_LAYOUT)_trained/power/instances.tsv \
 	    --netlist $(scenario_final_$(PROFILE_LAYOUT))/6_final.v --lef $(PROFILE_LEFS) $(PROFILE_MACROS) \
 	    --pair-share $$share --target-mw $(LP_TRAINED_BELOW_MW) \
-	    --reference-mw $$(python3 -c "import json; print(json.load(open('$(SCENARIO_OUT)/release14_trained/report.json'))['figures']['power_mw'])") \
+	    --reference-mw $$(python3 -c "import json; print(json.load(open('$(SCENARIO_OUT)/product_trained/report.json'))['figures']['power_mw'])") \
 	    --revision-mw $$(python3 -c "import json; print(json.load(open('$(SCENARIO_OUT)/$(PROFILE_LAYOUT)_trained/report.json'))['figures']['power_mw'])") \
 	    --out $(SCENARIO_PROFILE)/$(PROFILE_LAYOUT)_trained/stale_bound.json
 

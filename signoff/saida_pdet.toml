@@ -2,17 +2,49 @@
 # saida_pdet.toml -- sign-off configuration of the detector block
 # ------------------------------------------------------------------------------
 
-include = "signoff/saida_pdet.limits.toml"
-design  = "design.json"
+include = ["signoff/saida_pdet.limits.toml", "$power_scenario"]
+design  = "$design"
 
 [vars]
-build    = "build/saida_pdet"
-platform = "build/platform"
+design         = "design.json"
+power_scenario = "signoff/scenarios/workload.toml"
+build          = "build/saida_pdet"
+final          = "build/spare"
+platform       = "build/platform"
 
+# The release 1.4 RTL with the fixes of release 1.9, laid out from synthesis
+# and given the spare cell groups of the product's plan on its routed layout
 [files]
 synth = "$build/1_synth.v"
-def   = "$build/6_final.def"
-gds   = "$build/6_final.gds"
+def   = "$final/6_final.def"
+gds   = "$final/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Product slot
+# ------------------------------------------------------------------------------
+# The layout is placed and routed anew, so cells, wires and the tree are its
+# own. The SoC keeps release 1.4's slot, so the outline, the macros and every
+# pin's name, layer, position and order are those of the slot file, which
+# holds them as release 1.4's final DEF has them.
+
+[frozen]
+start  = "signoff/slot/release14_slot.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.9 replaces release 1.4 in the same slot of the SoC floorplan, so its outline and pins must match release 1.4's"
+
+# ------------------------------------------------------------------------------
+# Product targets
+# ------------------------------------------------------------------------------
+# Hold keeps the product's margin at FF, and the die area is held to the
+# slot's from below as the limits hold it from above.
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "die_area_um2"
+min    = 110780
 
 # ------------------------------------------------------------------------------
 # Reduced stack
@@ -114,7 +146,7 @@ reason = "bits 4:0 of a packet are reserved in every opcode and ignored, so thei
 scheme = "reset"
 from   = ["rst_core_n", "rst_link_n", "*u_core_reset_sync.*", "*u_link_reset_sync.*"]
 modes  = ["func"]
-reason = "each reset port is asserted at once and released through two flops of the clock that it clears, and the copies that clear the far side of the FIFOs take the released reset through two flops of the other clock"
+reason = "each reset port is asserted at once and released through two flops of the clock that it clears; the copies that clear the far side of the FIFOs take the synchronized reset on the clear pins of two flops of the other clock, retimed by a third, so they are asserted and released on that clock"
 
 # With test_mode high the synchronizers are bypassed, and the tester holds both
 # resets released for the whole shift.
@@ -144,5 +176,5 @@ reason = "low in functional operation and changed by the tester only while both 
 # Power
 # ------------------------------------------------------------------------------
 
-[power]
-workload = "test=workload"
+# The scenario comes from the file named by power_scenario, the workload's by
+# default; make power-scenarios runs the others (signoff/scenarios/).

@@ -24,11 +24,12 @@ gds   = "$final/6_final.gds"
 # Product slot
 # ------------------------------------------------------------------------------
 # The revision is placed and routed anew, so cells, wires and the tree are its
-# own. The SoC takes it in the product's slot, so the outline and every pin's
-# name, layer, position and order are those of the release 1.4 layout.
+# own. The SoC takes it in the product's slot, so the outline, the macros and
+# every pin's name, layer, position and order are those of the slot file,
+# which holds them as release 1.4's final DEF has them.
 
 [frozen]
-start  = "build/metal/saida_pdet/6_final.def"
+start  = "signoff/slot/release14_slot.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the low-power revision replaces release 1.4 in the same slot of the SoC floorplan, so its outline and pins must match the product's"
 

@@ -11,8 +11,8 @@ power_scenario = "signoff/scenarios/workload.toml"
 build          = "build/speed/saida_pdet"
 platform       = "build/platform"
 
-# The release 1.4 RTL and testbench, synthesized at 0.833 ns and laid out in
-# the product's slot
+# The release 1.4 RTL and testbench with the fixes of release 1.9,
+# synthesized at 0.833 ns and laid out in the product's slot
 [files]
 synth = "$build/1_synth.v"
 def   = "$build/6_final.def"
@@ -22,11 +22,12 @@ gds   = "$build/6_final.gds"
 # Product slot
 # ------------------------------------------------------------------------------
 # The speed grade is placed and routed anew, so cells, wires and the tree are
-# its own. The SoC takes it in the product's slot, so the outline and every
-# pin's name, layer, position and order are those of the release 1.4 layout.
+# its own. The SoC takes it in the product's slot, so the outline, the macros
+# and every pin's name, layer, position and order are those of the slot file,
+# which holds them as release 1.4's final DEF has them.
 
 [frozen]
-start  = "build/metal/saida_pdet/6_final.def"
+start  = "signoff/slot/release14_slot.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the speed grade replaces release 1.4 in the same slot of the SoC floorplan, so its outline and pins must match the product's"
 
@@ -139,7 +140,7 @@ reason = "bits 4:0 of a packet are reserved in every opcode and ignored, so thei
 scheme = "reset"
 from   = ["rst_core_n", "rst_link_n", "*u_core_reset_sync.*", "*u_link_reset_sync.*"]
 modes  = ["func"]
-reason = "each reset port is asserted at once and released through two flops of the clock that it clears, and the copies that clear the far side of the FIFOs take the released reset through two flops of the other clock"
+reason = "each reset port is asserted at once and released through two flops of the clock that it clears; the copies that clear the far side of the FIFOs take the synchronized reset on the clear pins of two flops of the other clock, retimed by a third, so they are asserted and released on that clock"
 
 # With test_mode high the synchronizers are bypassed, and the tester holds both
 # resets released for the whole shift.

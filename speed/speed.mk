@@ -12,10 +12,11 @@ SPEED_DESIGN  := speed/design.json
 SPEED_CONFIG  := signoff/saida_pdet_speed.toml
 SPEED_SDC     := speed/saida_pdet_func.sdc
 
-# The release 1.2 and 1.4 patches, the bench correction of release 1.5, and
-# the speed grade's own RTL patch where there is one
+# The release 1.2 and 1.4 patches, the bench correction of release 1.5, the
+# fixes of release 1.9 to the RTL and the bench, and the speed grade's own RTL
+# patch where there is one
 SPEED_PATCHES := eco/rtl.patch eco/tb.patch metal/rtl.patch metal/tb.patch speed/bench_fix.patch \
-                 $(wildcard speed/rtl.patch)
+                 fix/rtl.patch fix/tb.patch $(wildcard speed/rtl.patch)
 
 .PHONY: speed-sources speed-synth speed-place speed-gds speed-bench
 
@@ -113,7 +114,7 @@ speed-scan-check: $(SPEED_LAYOUT)/6_final.v
 # Hand-off of the speed layout
 # ------------------------------------------------------------------------------
 # The hand-off rules of flow/flow.mk on the speed grade's final views, with
-# its own constraints, and the abstract compared with release 1.4's: the
+# its own constraints, and the abstract compared with the product's: the
 # SoC takes the speed grade in the product's slot, so size, pins and pin
 # shapes must be the same.
 
@@ -132,24 +133,23 @@ speed-handoff-check: $(SPEED_FINAL_VIEWS)
 	    SDC_FUNC=$(SPEED_SDC) HANDOFF_CONFIG=$(SPEED_CONFIG) HANDOFF_BUILD=$(SPEED_HANDOFF) HANDOFF_SIGNOFF=$(SPEED_SIGNOFF)
 
 speed-lef-compare:
-	@test -f $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef || { echo "FAIL run make metal-handoff first"; exit 1; }
+	@test -f $(PRODUCT_HANDOFF)/$(DESIGN_TOP).lef || { echo "FAIL run make final-handoff first"; exit 1; }
 	@test -f $(SPEED_HANDOFF)/$(DESIGN_TOP).lef || { echo "FAIL run make speed-handoff first"; exit 1; }
-	python3 scripts/handoff/compare_lef.py $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef $(SPEED_HANDOFF)/$(DESIGN_TOP).lef \
+	python3 scripts/handoff/compare_lef.py $(PRODUCT_HANDOFF)/$(DESIGN_TOP).lef $(SPEED_HANDOFF)/$(DESIGN_TOP).lef \
 	    --top $(DESIGN_TOP)
 
 speed-lef-faults:
-	bash tests/cases/lef_compare_faults.sh $(METAL_BUILD)/handoff/$(DESIGN_TOP).lef
+	bash tests/cases/lef_compare_faults.sh $(PRODUCT_HANDOFF)/$(DESIGN_TOP).lef
 
 # ------------------------------------------------------------------------------
 # Final DEF checksums
 # ------------------------------------------------------------------------------
-# The product's four layouts and the speed grade must rebuild byte for byte
-# whatever a later configuration changes. Their checksums stand in
-# runs/def_checksums.txt; a later layout's is written beside them.
+# A released layout must rebuild byte for byte whatever a later configuration
+# changes. The checksums stand in runs/def_checksums.txt; a later layout's is
+# written beside them.
 
 DEF_CHECKSUMS  ?= runs/def_checksums.txt
-FINAL_DEFS     := $(BLOCK_BUILD)/6_final.def $(ECO_LAYOUT)/6_final.def $(SPARE_LAYOUT)/6_final.def \
-                  $(METAL_LAYOUT)/6_final.def $(SPEED_LAYOUT)/6_final.def
+FINAL_DEFS     := $(PRODUCT_LAYOUT)/6_final.def $(PRODUCT_FINAL)/6_final.def $(SPEED_LAYOUT)/6_final.def
 
 .PHONY: def-checksums
 

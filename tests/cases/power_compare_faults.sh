@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------------------
 # power_compare_faults.sh -- bad inputs that lp/power_compare.py must reject
 # ------------------------------------------------------------------------------
-# $1 release 1.4's trained report.json, $2 its final DEF, $3 the revision's
+# $1 the product's trained report.json, $2 its final DEF, $3 the revision's
 # trained report.json, $4 its final DEF
 
 set -u
@@ -32,7 +32,7 @@ expect_failure() {
     fi
 }
 
-# Release 1.4 against itself saves nothing
+# The product against itself saves nothing
 expect_failure same_layout "less than 2.8 mW" --revision "$reference" --revision-def "$reference_def" \
     --reference "$reference" --reference-def "$reference_def"
 
@@ -41,7 +41,7 @@ sed 's/on the run +test=trained/on the run test=workload/' "$revision" > "$scrat
 expect_failure other_scenario "not from the trained scenario" --revision "$scratch/workload.json" \
     --revision-def "$revision_def" --reference "$reference" --reference-def "$reference_def"
 
-# The revision's report named as release 1.4's layout
+# The revision's report named as the product's layout
 expect_failure other_layout "did not read" --revision "$revision" --revision-def "$reference_def" \
     --reference "$reference" --reference-def "$reference_def"
 
