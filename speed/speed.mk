@@ -69,7 +69,7 @@ speed-bench: $(SPEED_SOURCES)/applied
 # Gap profile
 # ------------------------------------------------------------------------------
 # Failing endpoints by path class at SS under the speed grade's constraints:
-# first on the release 1.4 routed layout with its own parasitics, which gives
+# first on the product's routed layout with its own parasitics, which gives
 # the work list, then on any stage of the speed layout (placement estimates
 # before routing, extracted wires after it).
 
@@ -79,11 +79,11 @@ SPEED_GAP_STAGE  = FLOW_BUILD=$(SPEED_GAP) FLOW_SDC=$(SPEED_SDC) GAP_DB=$(1).odb
 
 .PHONY: speed-gap-profile
 
-speed-gap-profile: $(METAL_LAYOUT)/6_final.odb $(METAL_LAYOUT)/6_final.spef
+speed-gap-profile: $(PRODUCT_FINAL)/6_final.odb $(PRODUCT_FINAL)/6_final.spef
 	@mkdir -p $(SPEED_GAP)
-	$(call SPEED_GAP_STAGE,$(METAL_LAYOUT)/6_final,$(METAL_LAYOUT)/6_final.spef,$(SPEED_GAP)/release14.txt) \
-	    > $(SPEED_GAP)/release14.log 2>&1 || { tail -n 20 $(SPEED_GAP)/release14.log; exit 1; }
-	@cat $(SPEED_GAP)/release14.txt
+	$(call SPEED_GAP_STAGE,$(PRODUCT_FINAL)/6_final,$(PRODUCT_FINAL)/6_final.spef,$(SPEED_GAP)/product.txt) \
+	    > $(SPEED_GAP)/product.log 2>&1 || { tail -n 20 $(SPEED_GAP)/product.log; exit 1; }
+	@cat $(SPEED_GAP)/product.txt
 
 speed-gap-%: $(SPEED_LAYOUT)/%.odb
 	@mkdir -p $(SPEED_GAP)
