@@ -36,7 +36,7 @@ sources: $(PRODUCT_SOURCES)/applied
 # The product's synthesis reads the copies, so they are made first. Other
 # configurations name their own design description.
 ifeq ($(DESIGN_JSON),design.json)
-build/saida_pdet/stamps/synth.md5: $(PRODUCT_SOURCES)/applied
+$(FLOW_STAMPS)/synth.md5: $(PRODUCT_SOURCES)/applied
 endif
 
 # ------------------------------------------------------------------------------
@@ -58,7 +58,7 @@ include fix/spare.mk
 # to which the SoC balances its tree. Release 1.4's clock report is kept in
 # the run records, since its layout is no longer built.
 
-PRODUCT_CHECKS        := build/checks
+PRODUCT_CHECKS        := $(PRODUCT_FINAL)/checks
 PRODUCT_RMW_SPAN      := 14
 ARRIVAL_LIMIT         := 10
 RELEASE14_CLOCK_MEANS := runs/excerpts/r22_release14_clock_means.txt
@@ -84,7 +84,7 @@ arrival-faults:
 # spare cells.
 
 PRODUCT_FINAL_VIEWS := $(addprefix $(PRODUCT_FINAL)/6_final.,odb def v gds)
-PRODUCT_HANDOFF     := build/handoff
+PRODUCT_HANDOFF     := $(PRODUCT_FINAL)/handoff
 
 .PHONY: final-handoff final-handoff-check
 

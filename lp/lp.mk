@@ -71,9 +71,9 @@ lp-gds: $(LP_SOURCES)/applied
 # views in build/lp/spare
 include lp/spare.mk
 
-# Mean register arrivals at the tree on placement estimates, the clock trim's
-# targets when run on the release 1.4 base (the default) and its result when
-# run on the revision (BLOCK_BUILD=build/lp/saida_pdet)
+# Mean register arrivals at the tree on placement estimates, on the product
+# (the default) or on the revision (BLOCK_BUILD=build/lp/saida_pdet). The
+# trim's targets were taken this way on the release 1.4 base (run r20).
 lp-clock-means: $(BLOCK_BUILD)/4_cts.odb
 	FLOW_BUILD=$(BLOCK_BUILD) FLOW_SDC=$(LP_SDC) MEANS_STAGE=4_cts $(PNR) -threads 4 -no_splash -exit lp/clock_means.tcl \
 	    | grep -E '^FIGURE'
@@ -173,7 +173,7 @@ lp-lef-compare:
 	python3 scripts/handoff/compare_lef.py $(PRODUCT_HANDOFF)/$(DESIGN_TOP).lef $(LP_HANDOFF)/$(DESIGN_TOP).lef \
 	    --top $(DESIGN_TOP)
 
-# The revision's final DEF is listed beside the five that must not change
+# The revision's final DEF is listed beside the product's and the speed grade's
 FINAL_DEFS += $(LP_FINAL)/6_final.def
 include tools/lp_equiv.mk
 include lp/lockstep.mk

@@ -29,7 +29,7 @@ gds   = "$final/6_final.gds"
 
 [frozen]
 start  = "signoff/slot/release14_slot.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.9 replaces release 1.4 in the same slot of the SoC floorplan, so its outline and pins must match release 1.4's"
 
 # ------------------------------------------------------------------------------

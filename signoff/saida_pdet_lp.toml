@@ -30,7 +30,7 @@ gds   = "$final/6_final.gds"
 
 [frozen]
 start  = "signoff/slot/release14_slot.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the low-power revision replaces release 1.4 in the same slot of the SoC floorplan, so its outline and pins must match the product's"
 
 # ------------------------------------------------------------------------------

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
-# speed.mk -- release 1.5 speed grade at clk_core 1.2 GHz
+# speed.mk -- speed grade at clk_core 1.2 GHz
 # ------------------------------------------------------------------------------
-# Included by the Makefile after metal/metal.mk. The speed grade is a layout
+# Included by the Makefile after scripts/checks.mk. The speed grade is a layout
 # of its own from synthesis on, in the product's slot, with the flow's stage
 # rules called into build/speed.
 
