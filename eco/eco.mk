@@ -1,7 +1,9 @@
 # ------------------------------------------------------------------------------
 # eco.mk -- patched sources, synthesis and layout of the release 1.2 ECO
 # ------------------------------------------------------------------------------
-# Included by the Makefile after flow/flow.mk. The release 1.1 sources stay as
+# Not part of the build from release 1.9, whose Makefile does not include
+# this file; it runs at commit 814c798. There it was included by the
+# Makefile after flow/flow.mk. The release 1.1 sources stay as
 # they are and build the base database; the patches apply to copies.
 
 ECO_BUILD   := build/eco

@@ -1,7 +1,9 @@
 # ------------------------------------------------------------------------------
 # formal.mk -- proofs on the release 1.2 sources
 # ------------------------------------------------------------------------------
-# Included by the Makefile after eco/eco.mk.
+# Not part of the build from release 1.9, whose Makefile does not include
+# this file; it runs at commit 814c798. There it was included by the
+# Makefile after eco/eco.mk.
 
 FORMAL_BUILD     := build/formal
 EDGE_STORE_CASE  := tests/cases/edge_store_history

@@ -1,7 +1,9 @@
 # ------------------------------------------------------------------------------
 # metal.mk -- release 1.4 metal-only fix on the spare layout
 # ------------------------------------------------------------------------------
-# Included by the Makefile after spare/spare.mk. The release 1.3 layout is
+# Not part of the build from release 1.9, whose Makefile does not include
+# this file; it runs at commit 814c798. There it was included by the
+# Makefile after spare/spare.mk. The release 1.3 layout is
 # built by the spare rules and stays as it is; the fix goes into a copy.
 
 METAL_BUILD   := build/metal

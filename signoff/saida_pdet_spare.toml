@@ -1,6 +1,8 @@
 # ------------------------------------------------------------------------------
 # saida_pdet_spare.toml -- sign-off of the release 1.3 spare cell layout
 # ------------------------------------------------------------------------------
+# Not part of the build from release 1.9: this configuration and the layout
+# that it judges run at commit 814c798, where build/saida_pdet is release 1.1.
 
 include = ["signoff/saida_pdet.limits.toml"]
 design  = "eco/design.json"

@@ -1,7 +1,9 @@
 # ------------------------------------------------------------------------------
 # spare.mk -- spare cell groups of release 1.3 on the release 1.2 layout
 # ------------------------------------------------------------------------------
-# Included by the Makefile after eco/eco.mk. The release 1.2 layout is built
+# Not part of the build from release 1.9, whose Makefile does not include
+# this file; it runs at commit 814c798. There it was included by the
+# Makefile after eco/eco.mk. The release 1.2 layout is built
 # by the ECO's rules and stays as it is; the spares go into a copy.
 
 SPARE_BUILD   := build/spare
