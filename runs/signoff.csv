@@ -3,19 +3,19 @@ saida_pdet,bench_bins_per_kcycle,1000
 saida_pdet,bench_cycles,23998
 saida_pdet,bench_cycles_per_bin,1
 saida_pdet,burst_throughput_per_kcycle,1000
-saida_pdet,cell_area_um2,9900.86
+saida_pdet,cell_area_um2,10132.4
 saida_pdet,core_area_um2,107057
 saida_pdet,die_area_um2,110787
-saida_pdet,excepted_endpoints,830
+saida_pdet,excepted_endpoints,834
 saida_pdet,exceptions,18
-saida_pdet,hold_slack_ns,0.013862
+saida_pdet,hold_slack_ns,0.012561
 saida_pdet,max_delays_ns,10.909
 saida_pdet,period_ns,0.909
-saida_pdet,power_mw,94.45
-saida_pdet,setup_slack_ns,0.039412
-saida_pdet,synth_cells,46758
-saida_pdet,timed_endpoints,70173
-saida_pdet,wire_length_um,934470
+saida_pdet,power_mw,93.513
+saida_pdet,setup_slack_ns,0.039886
+saida_pdet,synth_cells,47004
+saida_pdet,timed_endpoints,70237
+saida_pdet,wire_length_um,946585
 saida_pdet_eco,bench_bins_per_kcycle,1000
 saida_pdet_eco,bench_cycles,23998
 saida_pdet_eco,bench_cycles_per_bin,1
@@ -88,16 +88,16 @@ saida_pdet_speed,bench_bins_per_kcycle,1000
 saida_pdet_speed,bench_cycles,24001
 saida_pdet_speed,bench_cycles_per_bin,1
 saida_pdet_speed,burst_throughput_per_kcycle,1000
-saida_pdet_speed,cell_area_um2,10048.4
+saida_pdet_speed,cell_area_um2,10107.6
 saida_pdet_speed,core_area_um2,107057
 saida_pdet_speed,die_area_um2,110787
-saida_pdet_speed,excepted_endpoints,830
+saida_pdet_speed,excepted_endpoints,834
 saida_pdet_speed,exceptions,18
-saida_pdet_speed,hold_slack_ns,0.012508
+saida_pdet_speed,hold_slack_ns,0.012457
 saida_pdet_speed,max_delays_ns,10.833
 saida_pdet_speed,period_ns,0.833
-saida_pdet_speed,power_mw,98.8142
-saida_pdet_speed,setup_slack_ns,0.02585
-saida_pdet_speed,synth_cells,46873
-saida_pdet_speed,timed_endpoints,70225
-saida_pdet_speed,wire_length_um,939466
+saida_pdet_speed,power_mw,99.4242
+saida_pdet_speed,setup_slack_ns,0.036222
+saida_pdet_speed,synth_cells,47367
+saida_pdet_speed,timed_endpoints,70235
+saida_pdet_speed,wire_length_um,960927
