@@ -535,8 +535,8 @@ after a cut burst, was said to have no left neighbour,              keep the edg
 while section 1.5 gives it the edge store, so a tone                tag's left neighbour
 could be a peak in one reading and not in the other
 a status request taken from the packet FIFO at the first  serious   the meeting table's row follows      not tested: the bench
-clk_core edge after a link reset takes effect by section            section 5.3                          leaves such a request
-5.3 but was discarded by the meeting table                                                               optional
+clk_core edge after a link reset takes effect by section            section 5.3                          ``reset_request`` from
+5.3 but was discarded by the meeting table                                                               release 1.9
 with the fall in the far flop's resolution window, a      minor     section 5.2 and the meeting table    bench reset budgets (no
 report taken at the first clk_link edge can be followed             state the window's edge              trial hits the window)
 by one loaded at the second, which the core-reset outcome
@@ -551,3 +551,40 @@ ambiguous: a disabled bin's hold, the edge at which a     minor     each stated 
 report leaves the buffer at a link reset, a bin at the              2.3, interface 5.3)
 flush edge, a packet accepted just before a link reset
 ========================================================= ========= ==================================== ==========================
+
+15. Release 1.9: the fixes on the product and the speed grade
+-------------------------------------------------------------
+
+Release 1.9 changes no rule of the plan: it applies the fixes of section 14 to the product and the speed
+grade and lays both out again (specification, section 5.12). One reviewer read the changed documents, the
+build and sign-off files and the new bench test against the requirements and the interface, with no run,
+and reported the faults in the following table, each fixed before the release run.
+
+========================================================= ========= ==================================== ==========================
+Case                                                      Severity  Fix                                  Covered by
+========================================================= ========= ==================================== ==========================
+figures of release 1.9 quoted with no run record behind   serious   run record r23 and the sign-off      run r23
+them, and the speed grade's sign-off rows still release             records of both layouts
+1.5's
+``make handoff`` and the product's hand-off wrote one     serious   the product's hand-off goes to       ``make final-handoff``
+folder from two layouts, so a stale set could be                    ``build/spare/handoff``
+delivered
+the integration notes gave release 1.2's and 1.4's        serious   sections 1 and 2 give release 1.9's  ``make final-handoff-check``
+timing and IR figures as the block's, and named hand-off            figures and targets
+targets that no longer exist
+``reset_request`` accepted a request due at the first     minor     the first-edge trials require the    bench ``reset_request``
+clk_core edge after a link reset as taken or discarded,             request to take effect
+while section 5.3 says it takes effect
+the status section listed release 1.1's cell, skew and    minor     figures of release 1.9, the earlier  README
+overflow figures and targets that no longer exist                   items marked as release 1.4's
+configurations and make files of releases 1.2 to 1.4      minor     each marked as run at commit 814c798 none (outside the build)
+left in the tree would judge the wrong start at HEAD
+the frozen tables kept no macro place, though the slot    minor     ``placement`` kept as well           sign-off frozen
+holds the 18 macros
+the arrival check read the clock report of a folder that  minor     the product's checks go to           ``make arrivals``
+``make checks`` also writes                                         ``build/spare/checks``
+the synthesis hook named a fixed folder                   minor     it follows the stamp folder          CI flow
+the slot file did not name the DEF it came from, and a    minor     the header gives the source's md5,   ``scripts/slot_def.py``
+macro on several lines would be cut silently                        the generator refuses such a macro
+========================================================= ========= ==================================== ==========================
+

@@ -9,9 +9,10 @@ straps. These notes give what chip integration needs beyond the interface descri
 1. Views
 ========
 
-The hand-off set is built by ``make handoff`` into ``build/handoff/`` from the final database, and that of
-release 1.3 by ``make spare-handoff`` into ``build/spare/handoff/`` from the spare layout, and that of
-release 1.4 by ``make metal-handoff`` into ``build/metal/handoff/`` from the fixed layout. It contains
+The product's hand-off set is built by ``make final-handoff`` into ``build/handoff/`` from the final
+database with the spare cells (release 1.9), that of the speed grade by ``make speed-handoff`` and that of
+the low-power revision by ``make lp-handoff``. Releases 1.1 to 1.5 build theirs at commit 814c798
+(section 14). It contains
 the views, reports and scripts in the following table, and ``MANIFEST.txt``, which gives each file's size and
 md5 sum, the stage that made it and the commit and tree state at that time.
 
@@ -50,9 +51,9 @@ DEF and the delivered SPEF, with the project's constraints.
 The IR report takes the cell and macro power from Liberty at TT and adds 3 mW to each 256x256 bank and
 1.5 mW to each 64x256 macro. Each rail is fed over its M7 straps. The fakeram Liberty exists at the typical
 corner only and the cell power comes from the timer's default activity, so every figure of the report is an
-estimate. On the release 1.4 layout (run r18) it gives 184 mW and a worst drop of 1.95% on VDD and 1.75%
-on VSS, as on releases 1.2 and 1.3, both in the center column below the two 64x256 macros, near (364, 28) um. Sign-off, which takes the
-activity of the workload run (94.8 mW), finds 0.42%. The default activity gives the combinational logic
+estimate. On the product of release 1.9 (run r23) it gives 179 mW and a worst drop of 1.54% on VDD and
+1.44% on VSS (release 1.4: 184 mW, 1.95% and 1.75%). Sign-off, which takes the activity of the workload
+run (93.5 mW), finds 0.39%. The default activity gives the combinational logic
 several times the workload's power, so the report's figure is the upper of the two.
 
 ``reduce_stack.tcl`` writes the technology LEF, layer resistances, track script and extraction rules of the
@@ -67,8 +68,8 @@ abstract or the SPEF:
 =========
 
 The block is signed off in the functional mode at SS, TT and FF and in scan shift at SS and FF. The
-figures of this section come from ``make eco-handoff`` and ``make eco-handoff-check`` on the release 1.2
-layout (run r16), compared with that run's sign-off report of the ECO configuration.
+figures of this section come from ``make final-handoff`` and ``make final-handoff-check`` on the product
+of release 1.9 (run r23), compared with its sign-off report.
 
 2.1 Port budgets
 ----------------
@@ -88,7 +89,7 @@ Ports                                          Edge   Clock    Mode   Input dela
 
 Each budget counts from the clock edge as it arrives at the block's registers, not from the edge at the
 clock port. An input delay of 360 ps therefore means that the lane data settles 360 ps after the clk_core
-edge reaches the registers, which is 806 ps after it enters ``clk_core`` at SS. The integrator adds the
+edge reaches the registers, which is about 820 ps after it enters ``clk_core`` at SS. The integrator adds the
 latency of section 2.2 of the corner to every budget when the block's ports are timed against the clock at
 its pins.
 
@@ -103,58 +104,55 @@ FF is least, as a plain ``-reference_pin``:
 =========== ===================================================================
 Clock       Reference pin
 =========== ===================================================================
-clk_core    ``u_context_engine.u_context_pipe.bins_s2[53]$_DFF_P_/CLK``
-clk_link    ``u_packet_fifo.gen_entry[1].entry[41]$_DFF_P_/CLK``
+clk_core    ``u_lane_aligner.gen_lane[4].gen_entry[1].entry[20]$_DFF_P_/CLK``
+clk_link    ``u_report_fifo.read_gray[0]$_SDFF_PP0_/CLK``
 =========== ===================================================================
 
-The register arrivals of the release 1.4 layout, midway between early and late, are given in the
-following table in ps. These are the block's clock latencies, which the SoC tree balances against. The
-reference stands within 0.3 ps of the mean at every corner. Release 1.1 reaches its registers 42 ps later
-at SS than release 1.0 (413.6, 328.2 and 279.2 ps at SS, TT and FF), because the copies of the pipeline
-stages' clock gates deepen the tree (specification, section 5.3). The ECO of release 1.2 adds 11
-registers on existing leaves and moves the mean by less than 1 ps. The spare flops of release 1.3 are
-not clocked, and the arrivals are those of release 1.2 to 0.1 ps. The fix of release 1.4 adds no sink and
-moves no mean by more than 0.01 ps. ``make handoff`` chooses the reference
-afresh from the final layout and writes it to ``saida_pdet_references.txt``.
+The mean register arrivals of the product of release 1.9 are given in the following table in ps, with
+release 1.4's beside them. These are the block's clock latencies, which the SoC tree balances against, and
+the product's clock trims hold them within 3.9 ps of release 1.4's by this measure (within 6.5 ps by the
+project's clock report, whose figures lie about 15 ps lower). The reference stands within 0.1 ps of
+the mean at every corner. ``make final-handoff`` chooses the reference afresh from the final layout and
+writes it to ``saida_pdet_references.txt``.
 
-======== ====== ========== ========== ========== ============
-Clock    Corner Earliest   Mean       Latest     Reference
-======== ====== ========== ========== ========== ============
-clk_core SS     440.1      456.6      476.7      456.7
-clk_core TT     338.3      351.2      371.6      351.1
-clk_core FF     279.8      290.8      310.4      290.7
-clk_link SS     322.8      326.7      330.0      326.4
-clk_link TT     248.2      252.7      256.4      252.7
-clk_link FF     205.4      210.9      214.8      211.1
-======== ====== ========== ========== ========== ============
+======== ====== ========== ============ ===============
+Clock    Corner Mean       Reference    Release 1.4 mean
+======== ====== ========== ============ ===============
+clk_core SS     459.6      459.6        456.6
+clk_core TT     354.8      354.9        351.2
+clk_core FF     294.7      294.6        290.8
+clk_link SS     323.1      323.2        326.7
+clk_link TT     251.2      251.2        252.7
+clk_link FF     210.4      210.3        210.9
+======== ====== ========== ============ ===============
 
-The skew from the earliest to the latest register is 36.6, 33.3 and 30.7 ps for clk_core and 7.2, 8.3 and
-9.4 ps for clk_link at SS, TT and FF. Taken with the 5% derates, early at the earliest register and late at
-the latest, as the project's clock report gives it, clk_core spreads 94.5 ps at SS, and clk_link 51.6 ps.
+Taken with the 5% derates, early at the earliest register and late at the latest, as the project's clock
+report gives it, clk_core spreads 96.0 ps at SS and clk_link 48.9 ps (51.7 and 17.8 ps without the
+derates).
 
 2.3 Slacks
 ----------
 
-Each delivered constraint file is loaded by ``make handoff-check`` in a fresh OpenSTA session for each
+Each delivered constraint file is loaded by ``make final-handoff-check`` in a fresh OpenSTA session for each
 corner, with only the delivered netlist and SPEF, the kit's Liberty (with the clock gate copies of section
 2.4) and the macros' Liberty. The worst slacks must stand within 2 ps of the sign-off run's, whose
 ``report.json`` is named by the make variable ``HANDOFF_SIGNOFF`` (default
-``build/signoff/saida_pdet/report.json``, and the ECO's run for ``make eco-handoff-check``). The check
-fails if that report is missing, and ``make spare-handoff-check`` and ``make metal-handoff-check`` take
-their own configuration's run. The results of the release 1.4 set are given in the following table in ps.
+``build/signoff/saida_pdet/report.json``). The check fails if that report is missing, and ``make
+speed-handoff-check`` and ``make lp-handoff-check`` take their own configuration's run. The results of the
+product's set of release 1.9 are given in the following table in ps.
 
 ====== ====== ============== ============== ============= ============= ==========
 Mode   Corner Setup sign-off Setup loaded   Hold sign-off Hold loaded   Apart
 ====== ====== ============== ============== ============= ============= ==========
-func   SS     45.72          45.72          36.28         36.28         0.00
-func   TT     183.92         183.92         22.78         22.78         0.00
-func   FF     223.31         223.31         13.14         13.14         0.00
-shift  SS     5278.54        5278.28        36.28         36.28         0.25
-shift  FF     5624.40        5624.61        13.14         13.14         0.21
+func   SS     39.89          39.89          34.92         34.92         0.00
+func   TT     187.17         187.17         22.69         22.69         0.00
+func   FF     233.28         233.28         12.56         12.56         0.00
+shift  SS     5187.94        5187.38        34.92         34.92         0.56
+shift  FF     5584.80        5584.91        12.56         12.56         0.11
 ====== ====== ============== ============== ============= ============= ==========
 
 The differences come from the fixed reference, which stands a fraction of a ps from the register that
-sign-off picks at each corner. Every hold path keeps at least 13.1 ps at FF, the lane and link inputs
+sign-off picks at each corner. Every hold path keeps at least 12.6 ps at FF, the lane and link inputs
 included, since the ECO stage repairs hold up to 15 ps as the flow reads it (runs r11 and r15). The FFT engines' outputs must
 still hold until the clock edge has reached the block's registers, because the minimum input delay is 0
 from the mean arrival.
@@ -524,3 +522,39 @@ The worst slacks at sign-off are +32.4 ps for setup at SS and +13.5 ps for hold 
 the port registers lie within 16.3 ps of their means. A metal-only fix of release 1.8 follows section 12
 on the release 1.8 database, whose spares stand at places of its own (every logic cell within 28.0 um of
 a group).
+
+14. Release 1.9: the product and the speed grade with the fixes
+===============================================================
+
+Release 1.9 brings the three fixes of release 1.8 (section 13) to the product and to the speed grade. It
+replaces release 1.4 as the product and release 1.5 as the speed grade, in the same slot, and software
+sees the same block as with the revision of release 1.8. Both are laid out again from synthesis, so a
+chip team takes new base layers. The product keeps release 1.4's mean register arrivals, to which the SoC
+balances its tree, and 55 spare groups of release 1.3's plan for a later metal-only fix (section 8), at
+places of its own.
+
+What changes for a chip team between release 1.4 and the product of release 1.9 is listed in the
+following table.
+
+=============================== ==========================================================================
+Item                            Product 1.9 against release 1.4
+=============================== ==========================================================================
+saida_pdet.lef                  the same, byte for byte
+saida_pdet.gds                  a layout of its own: new placement, routing and tree, 55 spare groups
+saida_pdet.v, saida_pdet.spef   a netlist and parasitics of their own, with the spares
+saida_pdet_MODE_CORNER.lib      new arcs and latencies at the same period
+saida_pdet_func.sdc, shift      the same budgets, with reference registers of the new layout
+mean register arrivals          within 6.5 ps of release 1.4's at SS, TT and FF
+power, workload                 93.51 mW (release 1.4: 94.81 mW)
+=============================== ==========================================================================
+
+The worst slacks at sign-off are +39.9 ps for setup at SS and +12.6 ps for hold at FF in both modes, and
+the port registers lie within 16.1 ps of their means. Every logic cell lies within 26.9 um of a spare
+group. A fix made in metal on release 1.4 does not carry over to release 1.9, whose spares stand at other
+places. The speed grade of release 1.9 keeps its constraints of release 1.5 and has no spare cells; its
+arrivals are its own, as in release 1.5 (section 10).
+
+The layout stages of releases 1.2 to 1.4 (the functional ECO, the spare stage on its layout and the
+metal-only fix) are not part of the build from release 1.9. They run at commit 814c798, whose ``make
+signoff`` rebuilds releases 1.1 to 1.5 with their hand-off targets.
+

@@ -5,7 +5,8 @@ saida_pdet interface
 This document gives everything that is seen at the ports of saida_pdet: the pins, the packet and report
 formats, the counters, and the outcome wherever two requests can meet on one resource or a reset meets a
 transfer. Function and arithmetic are given in the specification (document *saida_pdet preamble
-detector*), whose names are used here.
+detector*), whose names are used here. A rule marked "release 1.8" holds for the low-power revision from
+release 1.8 and for the product and the speed grade from release 1.9 (specification, section 5.12).
 
 1. Ports
 ========

@@ -1024,8 +1024,38 @@ and the only change is that the lanes reopen at the next entry start, at most 73
 where releases 1.0 to 1.7 waited for a gap or a break in tag order.
 
 The revision is laid out again from synthesis with release 1.7's flow settings, trims and spare stage
-(run r22), in the same slot with the same abstract. The RTL patch is ``lp/rtl_fix.patch`` after
-``lp/rtl.patch``, and the bench patch ``lp/tb_fix.patch`` adds a test of each fault and sets the reset
+(run r22), in the same slot with the same abstract. The RTL patch is ``fix/rtl.patch`` (named
+``lp/rtl_fix.patch`` at release 1.8's commit) after ``lp/rtl.patch``, and the bench patch ``lp/tb_fix.patch`` adds a test of each fault and sets the reset
 budgets to the figures of the interface description (section 5). The lockstep run compares the
 revision's RTL with the release 1.4 RTL, both with the fixes, and checks at every edge of each far side
 that nothing is taken or written from the second edge after the other domain's reset falls.
+
+5.12 The fixes on the product and the speed grade (release 1.9)
+---------------------------------------------------------------
+
+Release 1.9 carries the three fixes of section 5.11 to the product and to the speed grade. The RTL of both
+is the release 1.4 RTL (the base with ``eco/rtl.patch`` and ``metal/rtl.patch``) with ``fix/rtl.patch``,
+the same patch that the low-power revision applies after its own. Each is laid out again from synthesis,
+so the functional ECO of release 1.2, the spare stage on its layout and the metal-only fix of release 1.4
+are not part of the build. The status counters of release 1.4 come from ``metal/rtl.patch`` through
+synthesis. Releases 1.1 to 1.5 rebuild and sign off from commit 814c798, which keeps their stages in its
+``make signoff``.
+
+The product takes release 1.4's place in the SoC. Its outline, rows, macro places and pins are those of
+release 1.4's final DEF, kept in ``signoff/slot/release14_slot.def``, from which the frozen check of the
+product, the speed grade and the revision starts. Its clocks are trimmed to release 1.4's mean register
+arrivals, to which the SoC balances its tree, within 10 ps at SS, TT and FF (``make arrivals``, against
+release 1.4's clock report kept in the run records). The spare groups of section 5.6 are placed on the
+routed layout with the steps and plan of release 1.3, so the product keeps 55 groups for a metal-only fix.
+The flow settings are the revision's of release 1.8: the SRAM inputs padded to 22 ps of hold in the flow,
+leaves of up to 64 registers within 100 um, and the trims at the tree and on the routed trunks.
+
+The speed grade is laid out with its own constraints and settings of release 1.5 and has no spare cells,
+as before. Its mean arrivals are not held, as in release 1.5.
+
+The product's bench is the locked bench with the patches of releases 1.2, 1.4 and 1.5 and ``fix/tb.patch``,
+which adds the tests of section 5.11, a status request written into the packet FIFO just before a link
+reset alone (``reset_request``), and the interface's reset budgets. The speed grade runs the same bench.
+The low-power revision keeps its bench of release 1.8. Its trained power is compared with the product's
+on the same scenario (at least 2.8 mW below).
+
