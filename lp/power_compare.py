@@ -31,8 +31,11 @@ def scenario_power(path, scenario):
     value = power.get('figures', {}).get('power_mw', {}).get('value')
     if not isinstance(value, (int, float)):
         raise ValueError(f'{path}: no power_mw figure')
-    if abs(value - float(match.group(1))) > 0.006:
-        raise ValueError(f'{path}: power_mw {value:.3f} differs from the total item {match.group(1)} mW')
+    # The item prints four significant digits, so its last digit bounds the agreement.
+    printed = match.group(1)
+    decimals = len(printed.split('.')[1]) if '.' in printed else 0
+    if abs(value - float(printed)) > 0.5 * 10 ** -decimals + 1e-6:
+        raise ValueError(f'{path}: power_mw {value:.3f} differs from the total item {printed} mW')
     return value, report.get('inputs', {})
 
 

@@ -45,6 +45,16 @@ expect_failure other_scenario "not from the trained scenario" --revision "$scrat
 expect_failure other_layout "did not read" --revision "$revision" --revision-def "$reference_def" \
     --reference "$reference" --reference-def "$reference_def"
 
+# A power figure that the printed total does not round to
+python3 -c "
+import json, sys
+report = json.load(open(sys.argv[1]))
+report['checks']['power']['figures']['power_mw']['value'] += 0.2
+json.dump(report, open(sys.argv[2], 'w'))
+" "$revision" "$scratch/figure.json"
+expect_failure figure_apart "differs from the total item" --revision "$scratch/figure.json" \
+    --revision-def "$revision_def" --reference "$reference" --reference-def "$reference_def"
+
 # A report whose power check failed
 python3 -c "
 import json, sys
