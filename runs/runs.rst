@@ -12,7 +12,9 @@ speed grade's attempts r19a and r19b in that of r19. Rows r19a to r19 are the sp
 rows r20a to r20f the attempts of the low-power revision and r20 its release, all in the record of r20.
 Rows r21a to r21d are the four attempts of release 1.7 (the route rows the flow's figures before the
 spares, r21d sign-off on the spare layout) and r21 its release, in the record of r21. Row r22a is the one
-layout of release 1.8, signed off on the spare layout, and r22 its release, in the record of r22.
+layout of release 1.8, signed off on the spare layout, and r22 its release, in the record of r22. Rows
+r23a and r23b are the one layout each of the product and of the speed grade of release 1.9, the product
+signed off on its spare layout, and r23 the release of the product, in the record of r23.
 
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
 Run   Commit       Stage      WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC      Cells     Area (um2)
@@ -53,4 +55,7 @@ r21d  f222c60      sign-off   +38.9       0         +12.2     66 edges  0       
 r21   854ef5f      sign-off   +38.9       0         +12.2     66 edges  0        62,564    10,533
 r22a  4bb9ed4      sign-off   +32.4       0         +13.5     71 edges  0        63,384    10,603
 r22   4bb9ed4      sign-off   +32.4       0         +13.5     71 edges  0        63,384    10,603
+r23a  c49b0eb      sign-off   +39.9       0         +12.6     34 edges  0        59,327    10,132
+r23b  c49b0eb      sign-off   +36.2       0         +12.5     76 edges  0        58,942    10,108
+r23   fd922b0      sign-off   +39.9       0         +12.6     34 edges  0        59,327    10,132
 ===== ============ ========== =========== ========= ========= ========= ======== ========= =================
